@@ -1,0 +1,453 @@
+.. ===========================================================================
+.. specification.rst : Aubisque quality-score encoder specification
+.. ===========================================================================
+
+=============================================
+Aubisque quality-score encoder: specification
+=============================================
+
+1. Design
+=========
+
+Aubisque is a quality-score encoder on one IHP SG13G2 die. The instrument
+computer streams base-call quality strings into the chip and reads the coded
+stream back, and decoding is done in host software. Quality symbols arrive on
+a valid/ready input port clocked by ``clk_if``, cross into the core clock
+``clk_core`` through a 512-word input FIFO, and are coded as six binary
+decisions each. Five adaptive models and a logistic mixer predict every
+decision, and a binary arithmetic coder turns the decisions into bytes. The
+bytes leave through a 512-word output FIFO and a valid/ready output port on
+``clk_if``. Control and status sit behind an 8-bit APB slave on ``pclk``.
+
+The core codes one decision per ``clk_core`` cycle, so one quality every six
+cycles (17.17 M qualities/s at 103 MHz). Models and the coder restart at every
+block, so that each block decodes on its own.
+
+The arithmetic in sections 4 to 9 is normative. The reference model in
+``model/`` implements it, and the RTL must produce the same bytes for every
+input.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The three clocks are asynchronous to each other and enter on their own pads.
+
+=============  ===========  =======================================================
+Clock          Period       Contents
+=============  ===========  =======================================================
+``clk_core``   9.708 ns     context former, models, mixer, coder, packer, FIFO core
+                            sides, model clear, memory BIST
+``clk_if``     20 ns        input and output port registers, FIFO interface sides,
+                            BIST sequencer of the FIFO interface ports
+``pclk``       40 ns        APB registers, process-monitor counter
+=============  ===========  =======================================================
+
+Every crossing passes a two-flop synchronizer: Gray-coded FIFO pointers, toggle
+request/acknowledge handshakes for APB status and control, and the
+process-monitor output.
+
+2.2 Resets
+----------
+
+Each domain has an active-low reset pad. All three clocks must run while any
+reset is asserted. The table gives what each reset alone does.
+
+===============  ===================================================================
+Reset            Effect when asserted alone
+===============  ===================================================================
+``rst_core_n``   The ``clk_if`` side first closes both ports (``in_ready`` and
+                 ``out_valid`` low at a ``clk_if`` edge). Only then is the core reset,
+                 together with both sides of both FIFOs. The block being coded is
+                 lost. After release the core clears the models and then accepts
+                 symbols again.
+``rst_if_n``     The ports close at once (asynchronous assertion on the host's own
+                 reset). Both FIFOs, both sides, and the core are reset as for
+                 ``rst_core_n``. The block being coded is lost.
+``presetn``      The APB registers and the ``pclk`` halves of the handshakes return
+                 to their reset values, and ``pready`` stays low. Coding goes on.
+===============  ===================================================================
+
+A reset from another domain reaches the ``clk_if`` registers only through the
+``clk_if`` reset synchronizer, for assertion as well as release, so ``in_ready``,
+``out_valid``, ``out_last`` and ``out_data`` change only at a ``clk_if`` edge. No
+port accepts a transfer while the logic behind it is in reset. ``in_ready`` and
+``out_valid`` are low from the ``clk_if`` edge that closes the ports until the
+logic behind them has left reset.
+
+Every reset must be held low for at least 200 ns. The longest chain it must
+clear is ``rst_core_n``: up to three ``clk_if`` edges (60 ns) to close the ports,
+then up to three ``clk_core`` edges (29.1 ns) before the core reset asserts, then
+three edges of each clock for the asynchronous clears to settle before release.
+That totals 179 ns, which is rounded up to 200 ns. ``presetn`` needs three
+``pclk`` edges plus three ``clk_core`` edges (149 ns) for the handshake halves, so
+the same 200 ns covers it.
+
+2.3 Modes
+---------
+
+=========  =====================================  ==========================================
+Mode       Pins                                   Clocks
+=========  =====================================  ==========================================
+``func``   ``test_mode`` = 0, ``mbist_en`` = 0    as in 2.1
+``shift``  ``test_mode`` = 1, ``scan_en`` = 1     all three clock pads at 50 ns (20 MHz)
+``bist``   ``mbist_en`` = 1, ``test_mode`` = 0    as in 2.1, BIST on ``clk_core``
+=========  =====================================  ==========================================
+
+Test pins are static within a mode and change only while every reset is
+asserted. Scan capture uses ``test_mode`` = 1 with ``scan_en`` = 0.
+
+3. Symbols, reads and blocks
+============================
+
+A symbol is one 8-bit raw Phred quality on ``in_data`` with two flags:
+``in_sor`` marks the first quality of a read, and ``in_eob`` the last quality of
+a block. A block is a run of reads that decodes on its own. A symbol may carry
+both flags.
+
+Values above 63 cannot be coded by the six-level tree. Such a value is replaced
+by 63 when it is read from the input FIFO, before any context register sees it.
+The event sets the sticky flag ``STATUS.clamp`` and increments the saturating
+counter ``CLAMP_COUNT`` (see the interface document, section 4). In what
+follows, ``q`` is the symbol after clamping, 0 to 63.
+
+4. Contexts
+===========
+
+Four read contexts are kept. They are zero for the first symbol of every read
+(``in_sor`` = 1) and for the first symbol after every block end. After coding
+symbol ``q`` they are updated as follows.
+
+===========  ====  ==============================================================
+Context      Bits  Update after coding ``q``
+===========  ====  ==============================================================
+``prev2``    6     ``prev1``
+``prev1``    6     ``q``
+``pos``      8     ``min(pos + 1, 255)``
+``delta``    8     ``min(delta + |q - prev1|, 255)``, with ``prev1`` before update
+===========  ====  ==============================================================
+
+Each model ``m`` has a 5-bit context ``c[m]``, and the mixer a 5-bit context
+``cw``.
+
+=========  ===========================================================
+Context    Value (bit fields, most significant first)
+=========  ===========================================================
+``c[0]``   ``prev1[5:1]``
+``c[1]``   ``{prev1[5:3], prev2[5:4]}``
+``c[2]``   ``{pos[7:5], prev1[5:4]}``
+``c[3]``   ``{delta[7:5], prev1[5:4]}``
+``c[4]``   ``{prev2[5:2], prev1 > prev2}``
+``cw``     ``{pos[7:6], prev1[5:3]}``
+=========  ===========================================================
+
+With ``MODELS`` = 4, model 4 and ``c[4]`` are absent.
+
+5. Decision tree
+================
+
+A symbol is coded as six decisions, levels 0 to 5, from its most significant
+bit down. At level ``L`` the decision bit and the tree node are::
+
+    bit[L]  = (q >> (5 - L)) & 1
+    node[L] = (1 << L) | (q >> (6 - L))        node[0] = 1, node[5] in 32..63
+
+All six nodes of a symbol are known when it is read, so no decision waits for
+another.
+
+6. Models and counters
+======================
+
+6.1 Index
+---------
+
+Each model holds 2,048 16-bit counters in its own 1024x32 SRAM, two counters to
+a word. For model ``m`` at level ``L``::
+
+    index = {c[m], node[L]}             11 bits
+    word  = {c[m], node[L][5:1]}        10-bit SRAM address
+    half  = node[L][0]                  0: bits 15:0, 1: bits 31:16
+
+The two counters of one word are the sibling nodes ``2k`` and ``2k + 1``, which
+always lie on one tree level, so the decisions of one symbol never share a
+word. Node 0 does not exist, and the low half of the words holding node 1 is
+never used.
+
+6.2 Counter
+-----------
+
+A counter is ``{p[11:0], n[3:0]}``: ``p`` is the probability that the bit is 1,
+in units of 1/4096, and ``n`` counts updates up to 12. The clear value is
+``p`` = 2048, ``n`` = 0 (16'h8000), so a cleared word is 32'h8000_8000. After
+coding bit ``b``::
+
+    shift = (n >> 1) + 1                         1 to 7
+    p'    = b ? p + ((4095 - p) >> shift)
+              : p - (p >> shift)
+    n'    = min(n + 1, 12)
+
+``p`` stays within 1 to 4095.
+
+7. Mixer
+========
+
+7.1 Stretch
+-----------
+
+Each model's ``p`` is stretched through a 128-entry table indexed by ``p >> 5``::
+
+    s = STRETCH[p >> 5]
+    STRETCH[i] = round(256 * ln(x / (1 - x))),  x = (32 i + 16) / 4096
+
+The entries run from -1419 to 1419 and are signed 12-bit values (units of 1/256).
+``model/tables.py`` computes the table, and the generated package
+``rtl/qsc_tables_pkg.sv`` holds it for the RTL.
+
+7.2 Weights
+-----------
+
+The mixer keeps 192 weight sets of five signed 12-bit weights (units of 1/1024),
+one set for each pair of level ``L`` and context ``cw``. A set lies at address
+``{L[2:0], cw}`` of both weight SRAMs. The clear value of every weight is 256.
+
+==============  ===============================================================
+SRAM            Word layout (most significant first)
+==============  ===============================================================
+``u_weight0``   ``{w2[7:0], w1[11:0], w0[11:0]}``, cleared to 32'h0010_0100
+``u_weight1``   ``{4'b0, w4[11:0], w3[11:0], w2[11:8]}``, cleared to 32'h0100_1001
+==============  ===============================================================
+
+With ``MODELS`` = 4, ``w4`` is stored as 0 and never used.
+
+7.3 Mixing and quantization
+---------------------------
+
+::
+
+    dot   = sum over m of w[m] * s[m]                 signed, 27 bits
+    t     = clamp(dot >>> 10, -2047, 2047)            arithmetic shift (floor)
+    u     = t + 2048                                  1 to 4095
+    p_mix = clamp((SQUASH[u >> 7] * (128 - (u & 127))
+                   + SQUASH[(u >> 7) + 1] * (u & 127) + 64) >> 7, 1, 4095)
+    p8    = clamp(p_mix >> 4, 1, 255)
+
+``SQUASH[i]`` = round(4096 / (1 + exp((2048 - 128 i) / 256))), limited to 1 to
+4095, for ``i`` = 0 to 32::
+
+    1, 2, 4, 6, 10, 17, 27, 45, 74, 120, 194, 311, 488, 747, 1102, 1546, 2048,
+    2550, 2994, 3349, 3608, 3785, 3902, 3976, 4022, 4051, 4069, 4079, 4086,
+    4090, 4092, 4094, 4095
+
+``p8`` is the probability that the bit is 1, in units of 1/256. Its clamp to 1
+to 255 keeps both subranges of the coder non-empty after a long run of one
+symbol.
+
+7.4 Weight update
+-----------------
+
+::
+
+    err   = (b << 12) - p_mix                                 -4095 to 4095
+    w'[m] = clamp(w[m] + ((s[m] * err + 8192) >>> 14), -2047, 2047)
+
+Every weight of the set is updated after every decision.
+
+8. Arithmetic coder
+===================
+
+8.1 Range and renormalization
+-----------------------------
+
+The coder keeps a 12-bit range ``R`` (2048 to 4095 between decisions), a
+low register ``C`` of 21 bits (bit 20 carry, bits 19:12 the byte field, bits
+11:0 the fraction), a bit count ``CT`` and one held byte ``B`` with a flag
+``held``. A block starts with ``R`` = 4095, ``C`` = 0, ``CT`` = 8 and
+``held`` = 0. For each decision with bit ``b`` and ``p8``::
+
+    r1 = (R * p8) >> 8                       8 to 4079
+    if b: R = r1
+    else: C = C + r1; R = R - r1
+    repeat while R < 2048:                   at most 8 times
+        R = R << 1; C = C << 1; CT = CT - 1
+        if CT == 0: byte_out()
+
+The range update and the whole renormalization close in one ``clk_core``
+cycle.
+
+8.2 Byte output and bit stuffing
+--------------------------------
+
+A byte that follows an emitted 0xFF carries only seven bits. Its most
+significant bit is the carry into the 0xFF, so a carry never travels past the
+held byte. ``emit(x)`` appends ``x`` to the block's byte stream::
+
+    byte_out():
+        if held and B == 0xFF:
+            emit(B); B = C[20:13]; C = C & 0x1FFF; CT = 7
+        elif C[20] == 0:
+            if held: emit(B)
+            B = C[19:12]; C = C & 0xFFF; CT = 8
+        else:
+            B = B + 1; C = C & 0xFFFFF
+            if B == 0xFF:
+                emit(B); B = C[20:13]; C = C & 0x1FFF; CT = 7
+            else:
+                emit(B); B = C[19:12]; C = C & 0xFFF; CT = 8
+        held = 1
+
+The first byte of a block is never reached by a carry, because the low end
+stays below 1.0. Because ``CT`` can be 1 when a decision shifts eight bits, one
+decision can complete two bytes: the first ``byte_out`` leaves 0xFF held and
+``CT`` = 7, and the next seven shifts complete a second byte. A decision emits
+at most two bytes, and a symbol at most seven.
+
+8.3 Flush
+---------
+
+After the last decision of a block (``in_eob``) the coder flushes::
+
+    C = (C + 2047) & ~0x7FF
+    repeat twice:
+        C = C << CT; CT = 0; byte_out()
+    emit(B)
+
+The value so chosen lies in the final interval. The flush emits at most three
+bytes, and the last of them is the block's last byte.
+
+8.4 Decoding
+------------
+
+The decoder forms the code value from the block's bytes. A byte that follows
+0xFF contributes seven bits, and its most significant bit adds into the bit
+position below the 0xFF. Bits past the end are zero. Decoding mirrors 8.1 with
+``r1`` compared against the code value, and the contexts, counters and weights
+follow the encoder's exactly. ``model/`` holds the reference decoder.
+
+9. Output format
+================
+
+The packer collects the block's bytes, first byte first, into output FIFO
+words of three bytes::
+
+    word = {last, count[1:0], byte2, byte1, byte0}       27 of 32 bits used
+
+Every word but the block's last holds three bytes (``count`` = 3, ``last`` = 0).
+The block's last word holds 1 to 3 bytes and has ``last`` = 1. The output port
+sends ``byte0`` first and asserts ``out_last`` with the last byte of the block.
+Bytes of one block are never packed with those of the next.
+
+10. Pipeline and forwarding
+===========================
+
+The decision for symbol ``s`` at level ``L`` enters the pipeline at cycle
+``6s + L``, so each level of a symbol is read exactly six cycles after the same
+level of the previous symbol, unless the core left a bubble between them. The
+edges are counted from the read.
+
+====  ========================================================================
+Edge  Stage
+====  ========================================================================
+-1    indices computed and loaded into the address registers at the SRAM pins
+0     read port (B) of each model and weight SRAM samples the address
+1     read data captured in registers at the SRAM pins
+2     forwarding select, five stretches, weights unpacked
+3     five products summed
+4     squash, ``p8`` to the coder, error registered
+5     weight and counter updates loaded into the write registers at the pins
+6     write port (A) samples the write; the next symbol's read of this level
+      samples on the same edge
+====  ========================================================================
+
+The write of a word and the next read of it can meet on edge 6, where the SRAM
+gives no ordering. Forwarding therefore compares word addresses, never counter
+indices. Every write carries the whole 32-bit word: the updated counter and its
+partner as read after forwarding. At stage 2, whenever a read's word address
+equals that of the write sampled on the same edge as the read, the captured word
+is replaced by that write's data. The comparison uses the write actually
+sampled, so a bubble between symbols is handled. A read that met a write of its
+word on the same edge is never used.
+
+11. Output admission
+====================
+
+A byte-credit counter in ``clk_core`` guards the output FIFO, whose 512 words
+hold 1,536 byte slots. A symbol reserves 7 slots when it starts (its decisions'
+worst case), and 12 when it ends a block (7, 3 for the flush and 2 for the
+padding of the last word). The core starts a symbol only when the input FIFO
+holds one and the credit is at least its reservation. Slots are consumed by each
+byte emitted and by the padding of the block's last word, whose unused bytes
+count as used. When a symbol's last byte is known, its unused reservation
+returns. Three slots return for each word that the host side has read, as seen
+through the synchronized read pointer, never when a word is written.
+
+The sum of the credit, the open reservations and the slots consumed but not yet
+read never exceeds 1,536, so the FIFO never holds more than 512 words and no
+unread word is overwritten, whatever the host's stalls.
+
+12. Model clear and rate
+========================
+
+After reset and after the last read of every block, the model clear writes the
+clear values of sections 6.2 and 7.2 into all seven loop SRAMs through both
+ports, the two halves of each address range in parallel: 512 cycles for the
+model SRAMs, of which the weight SRAMs need 128. The last symbol's own updates
+are dropped, since the clear overwrites them. The block's remaining decisions
+and the flush still reach the coder. The next block starts after the clear, about
+530 cycles after the previous block's last read.
+
+A block of ``N`` qualities therefore takes about ``6 N + 530`` cycles. The rate
+over whole blocks is given below.
+
+=================  =======================
+Block size         Rate (M qualities/s)
+=================  =======================
+1,500              15.3
+5,000              16.87
+10,000             17.02
+15,000             17.07
+unbounded          17.17
+=================  =======================
+
+The rate of at least 17 M qualities/s holds for blocks of 10,000 qualities or
+more.
+
+13. Test
+========
+
+Full scan uses eight chains, with scan-in on ``in_data[7:0]`` and scan-out on
+``out_data[7:0]``, selected by ``test_mode``. In ``test_mode`` the resets come
+straight from their pads, and the SRAM memory enables are held low while
+``scan_en`` is high, so capture cycles use the functional ports.
+
+Memory BIST runs a March C- test on all nine SRAMs through their BIST ports,
+writing through one port and reading through the other and then the reverse.
+A second, shorter pass runs through the functional ports. For the ports on
+``clk_core``, the controller's address and data are selected in front of the
+functional pin registers. The ``clk_if`` ports of the two FIFOs are tested by a
+sequencer and comparator of their own on ``clk_if``, started and answered
+through a request/acknowledge handshake, because a broadcast from ``clk_core``
+would reach their registers with bits from different operations. ``mbist_en``
+starts BIST after reset. ``mbist_done`` and ``mbist_fail`` are pins, and the
+result of each memory is readable over APB.
+
+14. Memories
+============
+
+All nine SRAMs are two-port macros of the kit, each behind a wrapper that holds
+every register at its pins, ties ``A_DLY`` and ``B_DLY`` to 1 and joins the BIST
+ports. Port A writes and port B reads in functional use, and the clear writes
+through both.
+
+===================  ==================================  ============  ============
+Instance             Macro                               Port A clock  Port B clock
+===================  ==================================  ============  ============
+``u_fifo_in``        RM_IHPSG13_2P_512x32_c2_bm_bist     ``clk_if``    ``clk_core``
+``u_model0`` to 4    RM_IHPSG13_2P_1024x32_c2_bm_bist    ``clk_core``  ``clk_core``
+``u_weight0``, 1     RM_IHPSG13_2P_256x32_c2_bm_bist     ``clk_core``  ``clk_core``
+``u_fifo_out``       RM_IHPSG13_2P_512x32_c2_bm_bist     ``clk_core``  ``clk_if``
+===================  ==================================  ============  ============
+
+The input FIFO word holds one symbol: ``{in_eob, in_sor, in_data[7:0]}`` in bits
+9:0, with the other bits zero.
