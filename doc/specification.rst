@@ -451,3 +451,88 @@ Instance             Macro                               Port A clock  Port B cl
 
 The input FIFO word holds one symbol: ``{in_eob, in_sor, in_data[7:0]}`` in bits
 9:0, with the other bits zero.
+
+15. Clock structure
+===================
+
+Each clock has its own tree from its pad. The SRAMs' hold requirement at the
+slow corner is about 1.0 ns on data, mask and address pins (0.37 ns at the fast
+corner), while a register drives a pin in about 0.35 ns. Each SRAM's clock pins
+are therefore fed from a branch of their own that arrives about 0.8 ns (slow
+corner) before the clock of its pin registers. That clears the input hold and
+adds the same margin to the read path, which binds: a 1024x32 read takes 7.41
+to 7.55 ns at the slow corner, leaving about 1.2 ns of the 9.708 ns cycle after
+0.3 ns of uncertainty and 5% derate.
+
+The interface inputs hold 2.0 ns after the ``clk_if`` pad edge. Less the input
+pad's delay, that leaves about 1.8 ns for ``clk_if`` insertion at the port
+registers at the slow corner, so the ``clk_if`` tree is kept under 1.8 ns there,
+or the interface inputs get delay cells, which cost no setup because the setup
+window has about 10 ns to spare. The outputs' 12 ns clock-to-out leaves 7.8 ns
+after the 16 mA pad's 4.2 ns into 10 pF.
+
+The APB inputs arrive 18 ns after the ``pclk`` edge and the outputs are required
+20 ns before the next one, which leaves 2 ns for a combinational read, so
+``prdata``, ``pready`` and ``pslverr`` come from registers and every access takes
+one wait state.
+
+16. Floorplan
+=============
+
+16.1 Core and die
+-----------------
+
+Utilization is the standard-cell area without fill and decap plus the SRAM area,
+divided by the core area less the keep-out. The layout tool's own figure counts
+the placeholder as macro area over the whole core and reads about 5 points
+higher. The macro area is 1.815 mm2 (five 1024x32 at 0.2642 mm2, two 512x32 at
+0.1507 mm2 and two 256x32 at 0.0963 mm2), and the standard cells were planned at
+0.57 mm2. For a square core of side ``S`` with a keep-out of ``0.1 S^2``::
+
+    0.9 S^2 = (1.815 + 0.57) mm2 / 0.52        S = 2,258 um
+
+The keep-out is a square of side ``S * sqrt(0.1)`` (714 um) at the northeast
+corner of the core. The die adds 180 um of pad ring and a 60 um gap for the core
+ring on each side, about 2,740 um, which holds the 25 south pads (25 x 80 um)
+with room. The core side is fixed at RTL freeze from the measured cell area.
+
+16.2 Macro placement
+--------------------
+
+Macros follow the data flow from west to east, with every macro's pins facing
+the logic that uses them. All coordinates are derived from ``S`` and the macro
+sizes, with 20 um halos and at least 80 um between macros and from the
+keep-out.
+
+===========================  ====================================  ===========  ==========
+Macros                       Place                                 Orientation  Pins face
+===========================  ====================================  ===========  ==========
+``u_model0`` to ``u_model2``  south edge: flush left, centre,       MX           north
+                             flush right
+``u_model3``, ``u_model4``   north edge: flush left, and west of   R0           south
+                             the keep-out
+``u_weight0``, ``u_weight1``  centre, side by side, at about 0.44 S  R0           south
+``u_fifo_in``                west edge, at about 0.62 S             R0           south
+``u_fifo_out``               east edge, top 80 um below the         R0           south
+                             keep-out
+===========================  ====================================  ===========  ==========
+
+With five models the south row holds three 685.5 um macros in 2,258 um, leaving
+two channels of about 100 um. The mixer sits in the band between the weights
+and the south row, where five of the seven loop macros face it. Context and
+address logic sit in the upper band beside the input FIFO, and the coder and
+packer in the east beside the output FIFO.
+
+17. Power
+=========
+
+Full-load power was planned at 130 mW (seven loop SRAMs at about 12 mW each and
+40 mW of logic), about 110 mA from 1.2 V. The specification allows a static drop
+of 2% at 1.25 times full-load power, which is 1.6% (19 mV) at the workload's
+power on each rail. Standard-cell rails are on Metal1, Metal5 straps cross the
+SRAMs' Metal4 supply pins and the rows, TopMetal1 straps run vertically and
+TopMetal2 straps horizontally, and a core ring on TopMetal1 and TopMetal2 takes
+the five VDD and five VSS pads. Signal routing uses Metal1 to Metal5. After
+routing every free site holds decap, and filler only where decap does not fit.
+Spare-cell clusters are placed from the placed flops so that every flop lies
+within 150 um (straight line, centre to centre) of one.

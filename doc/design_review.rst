@@ -1,0 +1,71 @@
+.. ===========================================================================
+.. design_review.rst : review findings of the plan and their cover
+.. ===========================================================================
+
+=====================
+Design review results
+=====================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below names its failing case, its severity, the change
+made and the test or run that covers it. Runs named ``test=...`` are runs of the
+top-level testbench, and ``model`` is the reference model's own check.
+
+=====  ========  ===================================================  ===========================================  ===========================================
+ID     Severity  Failing case                                         Fix                                          Cover
+=====  ========  ===================================================  ===========================================  ===========================================
+R1     high      Symbol n writes node 4 while symbol n+1 reads        Forwarding on word addresses, full-word      ``test=symbols`` (partner case, no bubble);
+                 node 5 of the same word on the same edge; the        writes with the partner as read after        SRAM verification models flag a read and a
+                 macro's model returns the old word.                  forwarding; a collided read is never used.   write of one word on the same edge
+R2     high      With 8 bytes free a symbol is admitted while about   Byte credit of 1,536 slots reserving each    ``test=backpressure`` (bursty and long
+                 three symbols are in flight; the FIFO overflows.     symbol's worst case (specification 11).      stalls, output compared with the model)
+R3     high      A block of constant 63 makes every byte 0xFF and an  Bit stuffing after 0xFF, one held byte.       ``model`` const63 case past 2,048 bytes;
+                 unbounded pending count deadlocks admission.                                                      ``test=symbols`` const63 case
+R4     high      Register-to-pin SRAM inputs miss the macros' hold    Each SRAM clocked about 0.8 ns ahead of its  Sign-off hold slack in every mode at slow
+                 of about 1.0 ns at the slow corner.                  pin registers on its own clock branch.       and fast; instance count in the run table
+R5     high      A black box over the keep-out fails density and      Placeholder with its own GDS and fill,       Sign-off drc with density; the floorplan
+                 splits the utilization figure.                       one utilization definition.                  check script
+R6     high      Drawn macro coordinates leave the core or come       Coordinates derived from the core side with  Floorplan check script; sign-off macros
+                 closer than 80 um to the keep-out.                   80 um minimum spacing.                       check
+R7     medium    A block of 1,500 qualities runs at 15.4 M/s because  Clear through both ports in 512 cycles;      ``test=workload`` figure; ``test=blocks``
+                 the clear was left out of the rate.                  rate stated against block size.
+R8     medium    A symbol above 63 leaves different contexts in the   Clamp at the FIFO read, before any context.  ``test=symbols`` out_of_range case, decoded
+                 encoder and the decoder.                                                                          by the model
+R9     medium    ``rst_core_n`` clears ``in_ready`` between           Resets from other domains reach the          ``test=reset_core`` (every phase of a
+                 ``clk_if`` edges after the host sampled it high.     ``clk_if`` side only through its             ``clk_if`` cycle); crossings check
+                                                                      synchronizer.
+R10    medium    A stuck functional SRAM pin passes scan and BIST.    Enables held low only while ``scan_en`` is   ``test=mbist``; a planted functional-pin
+                                                                      high; a BIST pass through functional ports.  fault caught in gate-level simulation
+R11    medium    After a long run of quality 2 the 8-bit probability  Clamp of ``p8`` to 1..255.                   ``test=symbols`` run_then_far case
+                 is 0 and a far symbol collapses the range.
+R12    medium    A fixed spare-cell grid leaves flops by the macros   Clusters placed from the placed flops.       Spare-cell distance script on the final
+                 190 um from a cluster.                                                                            database
+R13    medium    Interface input hold at the slow corner leaves only  ``clk_if`` insertion kept under 1.8 ns or     Sign-off hold slack on the interface inputs
+                 1.8 ns for ``clk_if`` insertion.                     delay cells on the inputs.                   at slow and fast
+R14    low       The text gave 59 signal pads where the table has 61.  Pad totals from one pad table.              Floorplan check script (77 pads, sides)
+=====  ========  ===================================================  ===========================================  ===========================================
+
+2. Second review
+================
+
+A second reading of the plan found four more cases. Each is entered below in
+the same form.
+
+=====  ========  ===================================================  ===========================================  ===========================================
+ID     Severity  Failing case                                         Fix                                          Cover
+=====  ========  ===================================================  ===========================================  ===========================================
+S1     high      Credit returned when a word enters the FIFO lets a   Credit returns only when the synchronized    ``test=backpressure`` (long host stall with
+                 long host stall overwrite unread words, and a        read pointer shows a word read; the last     input running); ``test=blocks`` (short
+                 partly filled last word wastes slots.                word of a block counts as three bytes.       blocks under stalls)
+S2     high      With ``CT`` = 1, 0xFF held and an 8-bit shift, one   Coder-to-packer interface carries two bytes  ``model`` double_byte case;
+                 decision completes two bytes.                        per cycle; stated in the specification.      ``test=symbols`` double_byte case
+S3     high      The functional BIST pass drives ``clk_if`` pin       A ``clk_if`` sequencer and comparator for    ``test=mbist``; crossings check
+                 registers from ``clk_core`` with bits of different   those ports, started and answered through a
+                 operations.                                          request/acknowledge handshake.
+S4     medium    ``rst_core_n`` resets the core at once while         The ports close through the ``clk_if``       ``test=reset_core`` (phase sweep with a
+                 ``in_ready`` stays high for two more ``clk_if``      synchronizer first, and the core reset       transfer counted at the host); minimum
+                 edges, so two accepted symbols are lost.             asserts only after that.                     reset length in the specification
+=====  ========  ===================================================  ===========================================  ===========================================
