@@ -219,7 +219,7 @@ SRAM            Word layout (most significant first)
 ``u_weight1``   ``{4'b0, w4[11:0], w3[11:0], w2[11:8]}``, cleared to 32'h0100_1001
 ==============  ===============================================================
 
-With ``MODELS`` = 4, ``w4`` is stored as 0 and never used.
+With ``MODELS`` = 4, ``w4`` keeps its clear value and is never used.
 
 7.3 Mixing and quantization
 ---------------------------
@@ -299,8 +299,9 @@ held byte. ``emit(x)`` appends ``x`` to the block's byte stream::
 
 The first byte of a block is never reached by a carry, because the low end
 stays below 1.0. Because ``CT`` can be 1 when a decision shifts eight bits, one
-decision can complete two bytes: the first ``byte_out`` leaves 0xFF held and
-``CT`` = 7, and the next seven shifts complete a second byte. A decision emits
+decision can complete two bytes: the first ``byte_out`` emits a 0xFF (the held
+byte, or one just completed by a carry) and sets ``CT`` = 7, and the next seven
+shifts complete a second byte. A decision emits
 at most two bytes, and a symbol at most seven.
 
 8.3 Flush
@@ -320,8 +321,8 @@ bytes, and the last of them is the block's last byte.
 ------------
 
 The decoder forms the code value from the block's bytes. A byte that follows
-0xFF contributes seven bits, and its most significant bit adds into the bit
-position below the 0xFF. Bits past the end are zero. Decoding mirrors 8.1 with
+0xFF contributes seven bits: it is placed seven bit positions below the 0xFF,
+so its most significant bit adds into the least significant bit of the 0xFF. Bits past the end are zero. Decoding mirrors 8.1 with
 ``r1`` compared against the code value, and the contexts, counters and weights
 follow the encoder's exactly. ``model/`` holds the reference decoder.
 
@@ -334,7 +335,8 @@ words of three bytes::
     word = {last, count[1:0], byte2, byte1, byte0}       27 of 32 bits used
 
 Every word but the block's last holds three bytes (``count`` = 3, ``last`` = 0).
-The block's last word holds 1 to 3 bytes and has ``last`` = 1. The output port
+The block's last word holds 1 to 3 bytes and has ``last`` = 1, and its unused
+byte fields are zero. The output port
 sends ``byte0`` first and asserts ``out_last`` with the last byte of the block.
 Bytes of one block are never packed with those of the next.
 
@@ -403,7 +405,7 @@ over whole blocks is given below.
 =================  =======================
 Block size         Rate (M qualities/s)
 =================  =======================
-1,500              15.3
+1,500              16.21
 5,000              16.87
 10,000             17.02
 15,000             17.07
