@@ -1,0 +1,29 @@
+# ============================================================================
+# func.sdc : functional mode constraints
+# ============================================================================
+
+set core_period 9.708
+set if_period   20.0
+set apb_period  40.0
+set common      [file join [file dirname [info script]] common]
+
+source $common/clocks.sdc
+
+# Functional operation: scan and memory BIST are off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports mbist_en]
+
+source $common/board.sdc
+source /opt/signoff/sdc.tcl
+
+source $common/host.sdc
+source $common/host_data.sdc
+source $common/apb.sdc
+source $common/status.sdc
+source $common/async.sdc
+source $common/crossings.sdc
+
+# scan_en is static here and changes only while every reset is asserted.
+# Its paths are bounded to one core period, without hold.
+set_max_delay 9.708 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]

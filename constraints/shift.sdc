@@ -1,0 +1,57 @@
+# ============================================================================
+# shift.sdc : scan shift mode constraints
+# ============================================================================
+
+set core_period 50.0
+set if_period   50.0
+set apb_period  50.0
+set common      [file join [file dirname [info script]] common]
+
+source $common/clocks.sdc
+
+# Scan shift: test_mode selects the chain tails, scan_en holds shift
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source $common/board.sdc
+source /opt/signoff/sdc.tcl
+
+# ---------------------------------------------------------------------------
+# Scan ports
+# ---------------------------------------------------------------------------
+
+# The tester drives all three clock pads in phase, and chains may change
+# domain, so the clocks are timed together and each scan port is timed
+# against all three.
+set scan_inputs  [get_ports {in_data[*] scan_en}]
+set scan_outputs [get_ports {out_data[*]}]
+
+foreach clock {clk_core clk_if pclk} {
+    set tester [at_mean_arrival $clock]
+    set_input_delay  {*}$tester -add_delay -min 2.0  $scan_inputs
+    set_input_delay  {*}$tester -add_delay -max 9.0  $scan_inputs
+    set_output_delay {*}$tester -add_delay -min 0.0  $scan_outputs
+    set_output_delay {*}$tester -add_delay -max 38.0 $scan_outputs
+}
+
+# ---------------------------------------------------------------------------
+# Functional ports
+# ---------------------------------------------------------------------------
+
+set idle_inputs  [get_ports {in_sor in_eob in_valid out_ready paddr[*] psel penable pwrite pwdata[*]}]
+set idle_outputs [get_ports {in_ready out_last out_valid prdata[*] pready pslverr}]
+
+# The host and APB pins are idle while the chains shift, and the
+# specification gives them no budget in this mode. Their paths are bounded
+# to one core period, without hold.
+set_max_delay 9.708 -ignore_clock_latency -from $idle_inputs
+set_max_delay 9.708 -ignore_clock_latency -to   $idle_outputs
+set_false_path -hold -from $idle_inputs
+
+source $common/status.sdc
+source $common/async.sdc
+
+# mbist_en is static here and changes only while every reset is asserted.
+# Its paths are bounded to one core period, without hold.
+set_max_delay 9.708 -ignore_clock_latency -from [get_ports mbist_en]
+set_false_path -hold -from [get_ports mbist_en]
