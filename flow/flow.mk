@@ -1,0 +1,93 @@
+# ============================================================================
+# flow.mk : layout stages from netlist to placed design
+# ============================================================================
+
+PNR            ?= openroad
+VIEWER         ?= openroad
+LAYOUT_THREADS ?= 8
+
+LAYOUT_DIR     ?= build/layout
+LAYOUT_NETLIST ?= build/synth/aubisque.v
+LAYOUT_SDC     ?= constraints/func.sdc
+LAYOUT_PADS    ?= doc/pads.csv
+PROCMON_DIR    ?= build/procmon
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PLACED_NETLIST ?= $(LAYOUT_DIR)/aubisque_placed.v
+
+PROCMON_SIDE   := $(shell printf 'source flow/config.tcl\nputs [expr {round($$core_side * sqrt($$keepout_fraction))}]\n' | tclsh)
+PROCMON_VIEWS  := $(PROCMON_DIR)/aubisque_procmon.lef \
+                  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(PROCMON_DIR)/aubisque_procmon_$(corner).lib)
+
+LAYOUT_ENV      = NETLIST=$(LAYOUT_NETLIST) SDC_FUNC=$(LAYOUT_SDC) PADS_CSV=$(LAYOUT_PADS) \
+                  PROCMON_DIR=$(PROCMON_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+                  LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS)
+FLOW_COMMON     = flow/config.tcl flow/setup.tcl
+
+.PHONY: floorplan pdn place picture check-floorplan check-floorplan-fault
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+pdn:       $(LAYOUT_DIR)/2_pdn.odb
+place:     $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/aubisque_placed.png
+picture:   $(LAYOUT_DIR)/aubisque_placed.png
+
+# ---- stage runner ----------------------------------------------------------
+
+# Runs one stage script with a tool, keeps its log and appends its run time.
+define run_stage
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "layout: $(3)"
+	@start=$$(date +%s); status=0; \
+	$(LAYOUT_ENV) $(1) -exit $(2) > $(LAYOUT_DIR)/$(3).log 2>&1 || status=$$?; \
+	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/runtimes.txt; \
+	if [ $$status -ne 0 ]; then tail -n 40 $(LAYOUT_DIR)/$(3).log; exit $$status; fi
+endef
+
+# ---- placeholder views -----------------------------------------------------
+
+# The views follow the keep-out side alone: the stamp changes only with it,
+# so other edits of the configuration leave them and the synthesis alone.
+$(PROCMON_DIR)/side.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(PROCMON_SIDE) | cmp -s - $@ || echo $(PROCMON_SIDE) > $@
+
+$(PROCMON_VIEWS) &: $(wildcard views/procmon_views.py) $(PROCMON_DIR)/side.txt
+	python3 views/procmon_views.py --side $(PROCMON_SIDE) --out $(PROCMON_DIR)
+
+FORCE:
+
+# ---- stages ----------------------------------------------------------------
+
+$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: \
+    flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) $(LAYOUT_NETLIST) $(LAYOUT_PADS) $(PROCMON_VIEWS)
+	$(call run_stage,$(PNR),flow/floorplan.tcl,1_floorplan)
+
+$(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/2_pdn.def &: \
+    $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call run_stage,$(PNR),flow/pdn.tcl,2_pdn)
+
+$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/aubisque_placed.v $(LAYOUT_DIR)/scan_chains.txt &: \
+    $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(LAYOUT_SDC)
+	$(call run_stage,$(PNR),flow/place.tcl,3_place)
+
+# The router's database cannot be opened by the viewer, so the picture is
+# drawn from the DEF.
+$(LAYOUT_DIR)/aubisque_placed.png: $(LAYOUT_DIR)/3_place.def flow/picture.tcl flow/setup.tcl
+	$(call run_stage,DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER),flow/picture.tcl,picture)
+
+# ---- floorplan check -------------------------------------------------------
+
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --flow flow --pads $(LAYOUT_PADS) \
+                  --platform $(PLATFORM_DIR) --sram $(SRAM_DIR) --procmon $(PROCMON_DIR)
+
+check-floorplan: $(LAYOUT_DIR)/3_place.def
+	$(CHECK_FLOORPLAN) --def $<
+
+# A copy with an SRAM moved into the keep-out must fail the check.
+check-floorplan-fault: $(LAYOUT_DIR)/3_place.def
+	$(CHECK_FLOORPLAN) --plant-fault $< $(LAYOUT_DIR)/fault_keepout.def
+	@if $(CHECK_FLOORPLAN) --def $(LAYOUT_DIR)/fault_keepout.def; then \
+	  echo "check-floorplan-fault: the broken layout passed"; exit 1; \
+	else \
+	  echo "check-floorplan-fault: the broken layout failed, as it must"; \
+	fi

@@ -1,0 +1,59 @@
+# ============================================================================
+# place.tcl : placement, scan stitching and timing repair
+# ============================================================================
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/config.tcl
+read_db $::env(LAYOUT_DIR)/2_pdn.odb
+source $flow_dir/setup.tcl
+source $flow_dir/scan.tcl
+
+# ---- constraints and layers ------------------------------------------------
+
+read_sdc $::env(SDC_FUNC)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# ---- global placement ------------------------------------------------------
+
+# The scan tails are plain buffers that repair would remove, first while
+# their inputs are tied and again once they end the chains. Holding the nets
+# they drive keeps them; holding the cells would stop repair from buffering
+# the chain ends that feed them.
+set scan_tails [get_cells -hierarchical *u_scan_tail*]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $scan_tails -filter "direction == output"]]
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ---- scan chains -----------------------------------------------------------
+
+scan_stitch $scan_chains $::env(LAYOUT_DIR)/scan_chains.txt
+
+# ---- repair and legalization -----------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
+check_placement
+estimate_parasitics -placement
+
+# ---- reports ---------------------------------------------------------------
+
+set timing_report $::env(LAYOUT_DIR)/3_place_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew capacitance fanout} > $timing_report
+report_checks -path_delay max -corner slow -format end -group_path_count 30 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+foreach corner {slow typ fast} {
+  puts [format "place: worst setup slack %.3f ns at the %s corner" [worst_slack -max -corner $corner] $corner]
+}
+report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 1 -endpoint_path_count 1
+report_tns -digits 3
+report_design_area
+
+write_db      $::env(LAYOUT_DIR)/3_place.odb
+write_def     $::env(LAYOUT_DIR)/3_place.def
+write_verilog $::env(LAYOUT_DIR)/aubisque_placed.v
