@@ -115,7 +115,7 @@ The table gives the delays that a testbench can rely on.
 ==============================================================  =================================
 Event                                                           Bound
 ==============================================================  =================================
-reset released to ``in_ready`` high (FIFO empty)                at most 6 ``clk_if`` cycles
+reset released to ``in_ready`` high (FIFO empty)                at most 10 ``clk_if`` cycles
 reset released to first symbol coded                            model clear, 512 ``clk_core``
                                                                 cycles, plus 40 cycles
 last read of a block to first read of the next                  about 530 ``clk_core`` cycles
@@ -149,11 +149,14 @@ Memories are numbered 0 ``u_fifo_in``, 1 to 5 ``u_model0`` to ``u_model4``, 6
 ``u_weight0``, 7 ``u_weight1`` and 8 ``u_fifo_out``. With four models, bit 5 of
 ``MBIST_RESULT0`` reads 0.
 
-``STATUS.clamp`` is set whenever the mirrored ``CLAMP_COUNT`` changes and is
-cleared by writing 1 to bit 0. Bits 1 and 2 mirror the BIST pins. The process
+``STATUS.clamp`` is set when the mirrored ``CLAMP_COUNT`` rises, and is
+cleared by writing 1 to bit 0. A core reset, which returns the count to 0,
+does not set it, and once ``CLAMP_COUNT`` has saturated further clamps no
+longer set it. Bits 1 and 2 mirror the BIST pins. The process
 monitor counts the rising edges of its oscillator output over windows of 1,024
 ``pclk`` cycles while ``CTRL`` bit 0 is 1, and the registers hold the count of
-the last complete window.
+the last complete window. The count is exact for oscillator outputs slower
+than half the ``pclk`` rate (12.5 MHz).
 
 Addresses 0x0A to 0x3F are not mapped. An access there completes with
 ``pslverr`` high and ``prdata`` 0x00, and a write there changes nothing. A
@@ -204,7 +207,8 @@ Reset            Input and output ports                  Coding                 
 ===============  ======================================  ========================  ==================
 
 ``mbist_en`` starts the memory BIST after reset is released. The ports stay
-closed in ``bist`` mode, and ``mbist_done`` rises when the test ends, with
-``mbist_fail`` high if any memory failed. The BIST takes less than 60,000
-``clk_core`` cycles. ``test_mode`` selects scan, with the resets taken straight
+closed (``in_ready`` and ``out_valid`` low) in ``bist`` mode and in
+``test_mode``, and ``mbist_done`` rises when the test ends, with
+``mbist_fail`` high if any memory failed. The BIST takes about 29,200
+``clk_core`` cycles and less than 60,000. ``test_mode`` selects scan, with the resets taken straight
 from their pads and ``out_data`` driven by the chain tails.

@@ -149,6 +149,11 @@ def expect_const63(words, summary):
     yield summary["blocks"] == 1 and summary["bytes"] > 2048, "one block past 2,048 bytes"
 
 
+def expect_const_run(words, summary):
+    yield all(w & 0xFF == 63 for w in words), "constant 63"
+    yield summary["blocks"] == 1 and summary["qualities"] == 6000, "one block of 6,000"
+
+
 def expect_out_of_range(words, summary):
     raw = {w & 0xFF for w in words}
     yield {64, 70, 93, 255} <= raw, "values 64, 70, 93 and 255 present"
@@ -179,6 +184,7 @@ EXPECTATIONS = {
     "workload": expect_workload,
     "short_blocks": expect_short_blocks,
     "const63": expect_const63,
+    "const_run": expect_const_run,
     "out_of_range": expect_out_of_range,
     "run_then_far": expect_run_then_far,
     "partner": expect_partner,

@@ -88,6 +88,10 @@ def const63():
     return block_words([[63] * READ_LENGTH for _ in range(3200)])
 
 
+def const_run():
+    return block_words([[63] * READ_LENGTH for _ in range(40)])
+
+
 def out_of_range():
     rng = random.Random(93)
     reads = [synthetic_read(rng) for _ in range(4)]
@@ -158,6 +162,7 @@ CASES = {
     "workload": ("two blocks of 15,000 synthetic qualities", workload),
     "short_blocks": ("blocks of 1, 2, 7, 150 and 600 qualities", short_blocks),
     "const63": ("constant 63 past 2,048 output bytes", const63),
+    "const_run": ("constant 63 over 6,000 qualities", const_run),
     "out_of_range": ("values above 63 clamped mid-read", out_of_range),
     "run_then_far": ("run of 6,000 twos, then 40 and 63", run_then_far),
     "partner": ("consecutive symbols on one model word", partner),
