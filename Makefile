@@ -39,7 +39,7 @@ PLACED_NETLIST = build/layout/aubisque_placed.v
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: ci model lint synth synth-models4 equiv equiv-placed equiv-fault early bench signoff clean
+.PHONY: ci model lint synth synth-models4 equiv equiv-placed equiv-fault early signoff-function bench signoff clean
 
 # ---- model ------------------------------------------------------------------
 
@@ -94,15 +94,20 @@ bench: design.json build/models/cells.v
 # ---- sign-off ---------------------------------------------------------------
 
 # Constraints and taps before routing, on the netlist or a placed DEF
-EARLY_INPUT ?= $(SYNTH_NETLIST)
+EARLY_INPUT ?= build/layout/3_place.def
 
 early: $(EARLY_INPUT)
-	$(SIGNOFF) --early $(EARLY_INPUT)
+	$(SIGNOFF) --early $(EARLY_INPUT) --out build/signoff/early
+
+# Lock, design, bench and mutants: the part of sign-off that needs no layout
+signoff-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
 
 signoff:
 	$(SIGNOFF)
 
-ci: lint model bench synth equiv early
+ci: model lint signoff-function synth place place-faults equiv-placed equiv-fault early \
+    check-floorplan check-floorplan-fault
 
 # ---- housekeeping -----------------------------------------------------------
 

@@ -23,7 +23,6 @@ source $common/status.sdc
 source $common/async.sdc
 source $common/crossings.sdc
 
-# scan_en is static here and changes only while every reset is asserted.
-# Its paths are bounded to one core period, without hold.
-set_max_delay 9.708 -ignore_clock_latency -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
+# scan_en is held low outside scan and changes only while every reset is
+# asserted, so the scan-enable pins of the flops are constant here.
+set_case_analysis 0 [get_ports scan_en]

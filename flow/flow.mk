@@ -24,7 +24,7 @@ LAYOUT_ENV      = NETLIST=$(LAYOUT_NETLIST) SDC_FUNC=$(LAYOUT_SDC) PADS_CSV=$(LA
                   LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS)
 FLOW_COMMON     = flow/config.tcl flow/setup.tcl
 
-.PHONY: floorplan pdn place picture check-floorplan check-floorplan-fault
+.PHONY: floorplan pdn place picture check-floorplan check-floorplan-fault place-faults
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn:       $(LAYOUT_DIR)/2_pdn.odb
@@ -91,3 +91,36 @@ check-floorplan-fault: $(LAYOUT_DIR)/3_place.def
 	else \
 	  echo "check-floorplan-fault: the broken layout failed, as it must"; \
 	fi
+
+# ---- stage checks on broken inputs ------------------------------------------
+
+# Each broken input must stop the placement stage: a constraint naming a
+# missing port, a clock left out (unconstrained endpoints), a cell without
+# supply and a macro outside the core. The missing budget drops the
+# interface data budgets, which leaves their registers unconstrained.
+FAULT_DIR = build/layout_fault
+
+$(FAULT_DIR)/missing_port.sdc: $(LAYOUT_SDC)
+	@mkdir -p $(@D)
+	sed 's|^source $$common/crossings.sdc|&\nset_false_path -to [get_ports no_such_port]|' $< > $@
+	sed -i 's|^set common .*|set common [file join [pwd] constraints common]|' $@
+
+$(FAULT_DIR)/missing_budget.sdc: $(LAYOUT_SDC)
+	@mkdir -p $(@D)
+	sed 's|^set common .*|set common [file join [pwd] constraints common]|' $< > $@
+	sed -i '/^source $$common\/host_data.sdc/d' $@
+
+place-faults: $(LAYOUT_DIR)/2_pdn.odb $(FAULT_DIR)/missing_port.sdc $(FAULT_DIR)/missing_budget.sdc
+	@for fault in missing_port missing_budget supply macro; do \
+	  dir=$(FAULT_DIR)/$$fault; rm -rf $$dir; mkdir -p $$dir; \
+	  sdc=$(LAYOUT_SDC); \
+	  case $$fault in \
+	    missing_*) sdc=$(FAULT_DIR)/$$fault.sdc; cp $(LAYOUT_DIR)/2_pdn.odb $$dir/ ;; \
+	    *) FAULT=$$fault FAULT_IN=$(LAYOUT_DIR)/2_pdn.odb FAULT_OUT=$$dir/2_pdn.odb \
+	         $(PNR) -exit scripts/plant_layout_fault.tcl > $$dir/plant.log 2>&1 || { cat $$dir/plant.log; exit 1; } ;; \
+	  esac; \
+	  if $(LAYOUT_ENV) LAYOUT_DIR=$$dir SDC_FUNC=$$sdc $(PNR) -exit flow/place.tcl > $$dir/3_place.log 2>&1; then \
+	    echo "place-faults: $$fault passed the placement stage"; exit 1; \
+	  fi; \
+	  echo "place-faults: $$fault stopped the stage: $$(grep -m1 'checks:.*\(unconstrained\|not exist\|unconnected\|illegal\)' $$dir/3_place.log)"; \
+	done

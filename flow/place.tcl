@@ -7,10 +7,13 @@ source $flow_dir/config.tcl
 read_db $::env(LAYOUT_DIR)/2_pdn.odb
 source $flow_dir/setup.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/checks.tcl
 
 # ---- constraints and layers ------------------------------------------------
 
-read_sdc $::env(SDC_FUNC)
+read_constraints $::env(SDC_FUNC)
+check_macros
+check_supplies
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # ---- global placement ------------------------------------------------------
@@ -39,6 +42,7 @@ repair_timing -setup
 detailed_placement
 
 check_placement
+check_constrained {rst_core_n rst_if_n presetn u_procmon/osc_out}
 estimate_parasitics -placement
 
 # ---- reports ---------------------------------------------------------------

@@ -59,3 +59,11 @@ lef   = "build/procmon/aubisque_procmon.lef"
 gds   = "build/procmon/aubisque_procmon.gds"
 lib   = { slow = "build/procmon/aubisque_procmon_slow_1p08V_125C.lib", typical = "build/procmon/aubisque_procmon_typ_1p20V_25C.lib", fast = "build/procmon/aubisque_procmon_fast_1p32V_m40C.lib" }
 model = ["tb/aubisque_procmon_model.sv"]
+
+# ---- board load ---------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["u_pad_in_ready/pad", "u_pad_out_data_*/pad", "u_pad_out_last/pad", "u_pad_out_valid/pad",
+          "u_pad_prdata_*/pad", "u_pad_pready/pad", "u_pad_pslverr/pad", "u_pad_mbist_done/pad",
+          "u_pad_mbist_fail/pad"]
+reason = "The 10 pF board load of the specification exceeds the output pad's Liberty limit of 2.1 pF, while its delay tables reach 15 pF."

@@ -2,8 +2,10 @@
 // aubisque_procmon_model.sv : behavioural process-monitor placeholder
 // ============================================================================
 
+`timescale 1ns/1ps
+
 module aubisque_procmon #(
-  parameter realtime RING_HALF_PERIOD = 2ns,     // 250 MHz ring
+  parameter real     RING_HALF_PERIOD = 2.0,     // ns, 250 MHz ring
   parameter int      DIVIDER_BITS     = 6        // osc_out period 256 ns
 ) (
   input  logic enable,
