@@ -8,7 +8,9 @@ SHELL       := /bin/bash
 .DEFAULT_GOAL := ci
 
 TOP       = aubisque
-PDK_ROOT ?= /opt/pdk
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 KIT       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIGNOFF   = signoff run signoff/$(TOP).toml
 
@@ -54,7 +56,7 @@ build/lint/waivers.vlt:
 	printf '`verilator_config\nlint_off -file "$(KIT)/*"\nlint_off -rule MULTIDRIVEN -file "$(KIT)/*"\n' > $@
 
 lint: build/models/cells.v build/lint/waivers.vlt
-	verilator --lint-only --timing -Wno-SPECIFYIGN --top-module $(TOP) build/lint/waivers.vlt \
+	verilator --lint-only --timing --timescale 1ns/1ps -Wno-SPECIFYIGN --top-module $(TOP) build/lint/waivers.vlt \
 	    build/models/cells.v $(SRAM_MODELS) tb/aubisque_procmon_model.sv $(RTL_FILES)
 
 # ---- synthesis and equivalence ----------------------------------------------
