@@ -18,6 +18,7 @@
     "rtl/model_clear.sv",
     "rtl/out_port.sv",
     "rtl/procmon_counter.sv",
+    "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_2p.sv",
     "rtl/sync_2ff.sv",

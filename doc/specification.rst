@@ -109,8 +109,9 @@ both flags.
 
 Values above 63 cannot be coded by the six-level tree. Such a value is replaced
 by 63 when it is read from the input FIFO, before any context register sees it.
-The event sets the sticky flag ``STATUS.clamp`` and increments the saturating
-counter ``CLAMP_COUNT`` (see the interface document, section 4). In what
+The event increments the saturating counter ``CLAMP_COUNT`` and sets the sticky
+flag ``STATUS.clamp``, which follows changes of that count and so is not set again
+once the count has saturated at 255 (see the interface document, section 4). In what
 follows, ``q`` is the symbol after clamping, 0 to 63.
 
 4. Contexts
@@ -219,7 +220,8 @@ SRAM            Word layout (most significant first)
 ``u_weight1``   ``{4'b0, w4[11:0], w3[11:0], w2[11:8]}``, cleared to 32'h0100_1001
 ==============  ===============================================================
 
-With ``MODELS`` = 4, ``w4`` keeps its clear value and is never used.
+With ``MODELS`` = 4, ``w4`` is never used and is stored as 0, so ``u_weight1``
+clears to 32'h0000_1001.
 
 7.3 Mixing and quantization
 ---------------------------

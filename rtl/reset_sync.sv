@@ -19,6 +19,11 @@ module reset_sync (
   );
 
   // Scan drives the reset from the pad
-  assign rst_n = test_mode ? arst_n : sync_n;
+  reset_mux u_mux (
+    .test_mode    (test_mode),
+    .functional_n (sync_n),
+    .test_n       (arst_n),
+    .rst_n        (rst_n)
+  );
 
 endmodule

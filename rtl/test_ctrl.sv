@@ -48,7 +48,13 @@ module test_ctrl (
   );
 
   // Ports reopen only once the core has left reset
-  assign open_clear_n = test_mode ? rst_if_n : close_n;
+  reset_mux u_open_clear_mux (
+    .test_mode    (test_mode),
+    .functional_n (close_n),
+    .test_n       (rst_if_n),
+    .rst_n        (open_clear_n)
+  );
+
 
   sync_2ff u_open_sync (
     .clk   (clk_if),
@@ -57,8 +63,19 @@ module test_ctrl (
     .q     (open_n)
   );
 
-  assign core_rst_n = test_mode ? rst_core_n : core_sync_n;
-  assign if_rst_n = test_mode ? rst_if_n : open_n;
+  reset_mux u_core_mux (
+    .test_mode    (test_mode),
+    .functional_n (core_sync_n),
+    .test_n       (rst_core_n),
+    .rst_n        (core_rst_n)
+  );
+
+  reset_mux u_if_mux (
+    .test_mode    (test_mode),
+    .functional_n (open_n),
+    .test_n       (rst_if_n),
+    .rst_n        (if_rst_n)
+  );
 
   // ---------------------------------------------------------------------------
   // APB resets
