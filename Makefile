@@ -116,3 +116,164 @@ ci: model lint signoff-function synth place place-faults equiv-placed equiv-faul
 # build is a link into the cache, so its contents go and the link stays
 clean:
 	rm -rf build/*
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+# Checks that sign-off does not make. The layout checks read the final
+# layout, build/layout/final.*, and fail until it exists.
+
+.PHONY: own-checks own-check-faults scan-shift reset-xcheck check-spares check-decap check-layers \
+        clock-report scan-shift-fault reset-xcheck-fault check-spares-fault check-decap-fault \
+        check-layers-fault clock-report-fault
+
+OWN_DIR        = build/own_checks
+FINAL_DEF     ?= build/layout/final.def
+FINAL_DB      ?= build/layout/final.odb
+MACRO_MODELS   = $(filter-out %_tb.sv,$(BENCH_FILES))
+KIT_MODELS     = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(KIT)/sg13g2_io/verilog/sg13g2_io.v
+
+own-checks: scan-shift reset-xcheck check-spares check-decap check-layers clock-report
+
+own-check-faults: scan-shift-fault reset-xcheck-fault check-spares-fault check-decap-fault \
+                  check-layers-fault clock-report-fault
+
+# $(1) word of the verdict, $(2) log, $(3) bench top, $(4) file list, $(5) include folder
+define check_simulation
+start=$$(date +%s); status=0; \
+timeout 600 $(call simulate_check,$(2),$(3),$(4),$(5)) || status=$$?; \
+grep -i '^$(1)[ :]\|^  ' $(2) || true; \
+echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status"; \
+if [ $$status -ne 0 ] || ! grep -qx '$(1) PASS' $(2) || grep -q '^$(1) FAIL' $(2); then \
+    echo "$(3) failed"; tail -n 5 $(2); exit 1; \
+fi
+endef
+
+# $(1) fault, $(2) command that must fail, $(3) text that its output must hold
+define expect_failure
+mkdir -p $(OWN_DIR)/faults
+if $(2) > $(OWN_DIR)/faults/$(1).log 2>&1; then \
+    echo "$(1): the broken input passed"; exit 1; \
+elif ! grep -q '$(3)' $(OWN_DIR)/faults/$(1).log; then \
+    echo "$(1): failed for another reason"; tail -n 20 $(OWN_DIR)/faults/$(1).log; exit 1; \
+fi; \
+echo "$(1): failed, as it must: $$(grep -m1 '$(3)' $(OWN_DIR)/faults/$(1).log)"
+endef
+
+# ---- scan shift ---------------------------------------------------------------
+
+SCAN_NETLIST ?= $(if $(wildcard build/layout/final.v),build/layout/final.v,$(PLACED_NETLIST))
+SCAN_CHAINS  ?= build/layout/scan_chains.txt
+SCAN_DIR     ?= $(OWN_DIR)/scan_shift
+
+# Liberty's cell models, whose flops update like nonblocking assignments, so
+# that no bit is lost behind a clock tree without delays
+scan-shift: build/models/cells.v
+	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --bench scripts/scan_shift_tb.sv \
+	    --models build/models/cells.v $(MACRO_MODELS) --out $(SCAN_DIR)
+	@$(call check_simulation,SCAN,$(SCAN_DIR)/run.log,scan_shift_tb,$(SCAN_DIR)/files.f,$(SCAN_DIR))
+
+# Two chains crossed, one cut, and a lockup latch open in the wrong half
+scan-shift-fault: build/models/cells.v
+	@for fault in scan-swap scan-cut lockup-phase; do \
+	    python3 scripts/plant_check_fault.py $$fault $(SCAN_NETLIST) $(OWN_DIR)/faults/$$fault.v \
+	        --chains $(SCAN_CHAINS) || exit 1; \
+	done
+	@$(call expect_failure,scan-swap,$(MAKE) --no-print-directory scan-shift \
+	    SCAN_NETLIST=$(OWN_DIR)/faults/scan-swap.v SCAN_DIR=$(OWN_DIR)/faults/scan-swap,carries in_data)
+	@$(call expect_failure,scan-cut,$(MAKE) --no-print-directory scan-shift \
+	    SCAN_NETLIST=$(OWN_DIR)/faults/scan-cut.v SCAN_DIR=$(OWN_DIR)/faults/scan-cut,SCAN FAIL chain 3)
+	@$(call expect_failure,lockup-phase,$(MAKE) --no-print-directory scan-shift \
+	    SCAN_NETLIST=$(OWN_DIR)/faults/lockup-phase.v SCAN_DIR=$(OWN_DIR)/faults/lockup-phase,changes in the high half)
+
+# ---- reset from X -------------------------------------------------------------
+
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+XCHECK_DIR     ?= $(OWN_DIR)/reset_xcheck
+
+# The kit's own cell models, for their handling of unknown values
+reset-xcheck: $(XCHECK_NETLIST)
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(KIT_MODELS) $(MACRO_MODELS) $(RTL_FILES) scripts/reset_xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
+	@printf '%s\n' $(KIT_MODELS) $(MACRO_MODELS) $(XCHECK_NETLIST) scripts/reset_xcheck_tb.sv > $(XCHECK_DIR)/netlist.f
+	@$(call check_simulation,XCHECK,$(XCHECK_DIR)/rtl.log,reset_xcheck_tb,$(XCHECK_DIR)/rtl.f,)
+	@$(call check_simulation,XCHECK,$(XCHECK_DIR)/netlist.log,reset_xcheck_tb,$(XCHECK_DIR)/netlist.f,)
+
+# The in_ready flop with its reset pin tied high
+reset-xcheck-fault: $(XCHECK_NETLIST)
+	@python3 scripts/plant_check_fault.py reset-tie $(XCHECK_NETLIST) $(OWN_DIR)/faults/reset-tie.v
+	@$(call expect_failure,reset-tie,$(MAKE) --no-print-directory reset-xcheck \
+	    XCHECK_NETLIST=$(OWN_DIR)/faults/reset-tie.v XCHECK_DIR=$(OWN_DIR)/faults/reset-tie,in_ready = x)
+
+# ---- final layout -------------------------------------------------------------
+
+SPARE_POSITIONS ?= build/layout/spare_clusters.csv
+CHECK_FINAL      = python3 scripts/check_final_layout.py --platform $(PLATFORM_DIR) --sram $(SRAM_DIR) \
+                   --procmon $(PROCMON_DIR)
+
+check-spares:
+	$(CHECK_FINAL) spares --def $(FINAL_DEF) --positions $(SPARE_POSITIONS)
+
+check-decap:
+	$(CHECK_FINAL) decap --def $(FINAL_DEF)
+
+check-layers:
+	$(CHECK_FINAL) layers --def $(FINAL_DEF)
+
+# The west half's spare cells removed, a decap removed and another made a
+# filler, a signal wire on TopMetal1
+check-spares-fault:
+	@python3 scripts/plant_check_fault.py spare-far $(FINAL_DEF) $(OWN_DIR)/faults/spare-far.def
+	@$(call expect_failure,spare-far,$(CHECK_FINAL) spares --def $(OWN_DIR)/faults/spare-far.def \
+	    --positions $(SPARE_POSITIONS),farther than)
+
+check-decap-fault:
+	@python3 scripts/plant_check_fault.py decap-gap $(FINAL_DEF) $(OWN_DIR)/faults/decap-gap.def
+	@$(call expect_failure,decap-gap,$(CHECK_FINAL) decap --def $(OWN_DIR)/faults/decap-gap.def,free sites hold neither)
+
+check-layers-fault:
+	@python3 scripts/plant_check_fault.py layer-high $(FINAL_DEF) $(OWN_DIR)/faults/layer-high.def
+	@$(call expect_failure,layer-high,$(CHECK_FINAL) layers --def $(OWN_DIR)/faults/layer-high.def,wired above)
+
+# ---- clock tree ---------------------------------------------------------------
+
+CLOCK_DIR        ?= $(OWN_DIR)/clock
+CLOCK_SDC        ?= constraints/func.sdc
+CLOCK_PARASITICS ?= global_route
+FINAL_SPEF       ?= build/layout/final.spef
+
+# The SRAM lead is the specification's 0.8 ns, give or take 0.2 ns
+CLOCK_LIMITS_slow = IF_INSERTION_MAX=1.8 SRAM_LEAD_MIN=0.6 SRAM_LEAD_MAX=1.0
+CLOCK_LIMITS_fast =
+
+# $(1) cell corner, $(2) pad corner, $(3) SRAM corner
+corner_libs      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(PLATFORM_DIR)/lib/sg13g2_io_$(2).lib \
+                   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$(3).lib) $(PROCMON_DIR)/aubisque_procmon_$(1).lib
+CLOCK_LIBS_slow  = $(call corner_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
+CLOCK_LIBS_fast  = $(call corner_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
+
+# One corner loaded at a time, so that no arrival mixes them
+clock-report:
+	@mkdir -p $(CLOCK_DIR)
+	@failed=0; for corner in slow fast; do \
+	    start=$$(date +%s); \
+	    if [ $$corner = slow ]; then libs="$(CLOCK_LIBS_slow)"; limits="$(CLOCK_LIMITS_slow)"; \
+	    else libs="$(CLOCK_LIBS_fast)"; limits="$(CLOCK_LIMITS_fast)"; fi; \
+	    report=$(CLOCK_DIR)/clock_$$corner.rpt; log=$(CLOCK_DIR)/clock_$$corner.log; rm -f $$report; \
+	    env $$limits CORNER=$$corner PARASITICS=$(CLOCK_PARASITICS) DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) \
+	        LIBERTY="$$libs" SDC=$(CLOCK_SDC) PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$$report \
+	        THREADS=4 timeout 600 $(PNR) -exit scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+	    cat $$report 2>/dev/null; \
+	    grep '^clock_report:' $$log | grep -v 'failed at the' || [ -f $$report ] || tail -n 5 $$log; \
+	    echo "clock-report: $$corner corner in $$(( $$(date +%s) - start )) s"; \
+	done; exit $$failed
+
+# A copy of the layout with one flop's clock pin cut
+clock-report-fault:
+	@mkdir -p $(OWN_DIR)/faults
+	@FAULT_IN=$(FINAL_DB) FAULT_OUT=$(OWN_DIR)/faults/unclocked.odb $(PNR) -exit scripts/plant_clock_fault.tcl \
+	    > $(OWN_DIR)/faults/unclocked_plant.log 2>&1 || { tail -n 5 $(OWN_DIR)/faults/unclocked_plant.log; exit 1; }
+	@$(call expect_failure,unclocked,$(MAKE) --no-print-directory clock-report \
+	    FINAL_DB=$(OWN_DIR)/faults/unclocked.odb CLOCK_DIR=$(OWN_DIR)/faults/unclocked,FAIL the clocks reach)
