@@ -109,3 +109,11 @@ define simulate
 $(SIM) sim --top $(BENCH_TOP) -v build/models/cells.v $(RTL_FILES) $(BENCH_FILES) \
     $(2) +period_ns=$(BENCH_PERIOD) > $(1) 2>&1
 endef
+
+# ---- own checks -------------------------------------------------------------
+
+# Benches of the project's own checks. Netlists run from X without cell
+# timing. $(1) log, $(2) bench top, $(3) file list, $(4) include folder
+define simulate_check
+$(SIM) sim -nospecify --threads 4 --top $(2) -f $(3) $(if $(4),-I $(4)) > $(1) 2>&1
+endef
