@@ -109,7 +109,7 @@ signoff:
 	$(SIGNOFF)
 
 ci: model lint signoff-function synth place place-faults equiv-placed equiv-fault early \
-    check-floorplan check-floorplan-fault
+    check-floorplan check-floorplan-fault scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault
 
 # ---- housekeeping -----------------------------------------------------------
 
