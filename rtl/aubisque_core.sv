@@ -109,8 +109,12 @@ module aubisque_core
   logic [9:0]  in_rptr_gray;
   logic        port_in_ready;
 
-  // Ports stay closed in test_mode, where the port registers hold scan data
+  logic        port_in_valid;
+
+  // Ports stay closed in test_mode, where the port registers hold scan data,
+  // so neither side of a handshake reaches them there
   assign in_ready = port_in_ready & ~test_mode;
+  assign port_in_valid = in_valid & ~test_mode;
 
   in_port u_in (
     .clk_if    (clk_if),
@@ -119,7 +123,7 @@ module aubisque_core
     .in_data   (in_data),
     .in_sor    (in_sor),
     .in_eob    (in_eob),
-    .in_valid  (in_valid),
+    .in_valid  (port_in_valid),
     .in_ready  (port_in_ready),
     .fifo_men  (in_fifo_a_men),
     .fifo_wen  (in_fifo_a_wen),
@@ -656,8 +660,10 @@ module aubisque_core
   );
 
   logic port_out_valid;
+  logic port_out_ready;
 
   assign out_valid = port_out_valid & ~test_mode;
+  assign port_out_ready = out_ready & ~test_mode;
 
   out_port u_out (
     .clk_if    (clk_if),
@@ -665,7 +671,7 @@ module aubisque_core
     .out_data  (out_data_func),
     .out_last  (out_last),
     .out_valid (port_out_valid),
-    .out_ready (out_ready),
+    .out_ready (port_out_ready),
     .fifo_men  (out_fifo_b_men),
     .fifo_ren  (out_fifo_b_ren),
     .fifo_addr (out_fifo_b_addr),
