@@ -85,7 +85,8 @@
       "+test=symbols +seed=8",
       "+test=apb +seed=9",
       "+test=mbist +seed=10",
-      "+test=mbist_fault +seed=11 +sram_fault=512x32,256x32"
+      "+test=mbist_fault +seed=11 +sram_fault=512x32,256x32",
+      "+test=mbist_fault +seed=12 +sram_coupling=1024x32 +sram_decoder=512x32"
     ]
   },
   "spec": "doc/specification.rst",

@@ -82,11 +82,14 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
 
     reg [1:0]           clock_last;
     reg                 fault_on;
+    reg                 coupling_on;
+    reg                 decoder_on;
     reg                 collision_error;
     integer             collisions;
 
-    localparam FAULT_WORD = WORDS / 2 + 5;
-    localparam FAULT_BIT  = 13;
+    localparam FAULT_WORD  = WORDS / 2 + 5;
+    localparam FAULT_BIT   = 13;
+    localparam VICTIM_WORD = FAULT_WORD + 3;
 
     // Uninitialized words read as X in a four-state simulator. Verilator has
     // no X, so the words get a fixed pseudo-random pattern there instead.
@@ -114,6 +117,13 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
 
     // +sram_fault=NAME[,NAME] makes one cell of every macro of that size
     // (1024x32, 512x32 or 256x32) stuck at 1, for the memory BIST check.
+    // +sram_coupling and +sram_decoder take the same list. Their faults
+    // reach a victim word above the faulty word, which a sweep that writes
+    // every word in rising order before reading any never sees. The coupling
+    // fault is one of port A: a write through port A that raises the faulty
+    // bit also sets it in the victim, so only a test that writes through
+    // both ports finds it. The decoder fault selects two words, and every
+    // write of the faulty word also lands in the victim.
     function size_listed(input [8*64-1:0] list);
         integer position;
         begin
@@ -129,16 +139,31 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
 
     integer        word;
     reg [8*64-1:0] fault_list;
+    reg [8*64-1:0] coupling_list;
+    reg [8*64-1:0] decoder_list;
 
     initial begin
         fault_list      = 0;
+        coupling_list   = 0;
+        decoder_list    = 0;
         fault_on        = 1'b0;
+        coupling_on     = 1'b0;
+        decoder_on      = 1'b0;
         collision_error = $test$plusargs("sram_collision_error");
         collisions      = 0;
         if ($value$plusargs("sram_fault=%s", fault_list))
             fault_on = size_listed(fault_list);
+        if ($value$plusargs("sram_coupling=%s", coupling_list))
+            coupling_on = size_listed(coupling_list);
+        if ($value$plusargs("sram_decoder=%s", decoder_list))
+            decoder_on = size_listed(decoder_list);
         if (fault_on)
             $display("SRAM model %m: word %0d bit %0d stuck at 1", FAULT_WORD, FAULT_BIT);
+        if (coupling_on)
+            $display("SRAM model %m: bit %0d rising in word %0d through port A sets it in word %0d",
+                     FAULT_BIT, FAULT_WORD, VICTIM_WORD);
+        if (decoder_on)
+            $display("SRAM model %m: writes of word %0d also reach word %0d", FAULT_WORD, VICTIM_WORD);
         for (word = 0; word < WORDS; word = word + 1)
             memory[word] = stuck(word[ADDR_BITS-1:0], unknown_word(word));
         dout[0]         = unknown_word(WORDS);
@@ -190,6 +215,14 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
                 if (ren[port])
                     dout[port] <= clash ? unknown_word(WORDS + 2 * collisions + port)
                                         : stuck(addr[port], wen[port] ? merged : memory[addr[port]]);
+
+                // planted faults on the victim word
+                if (wen[port] && addr[port] == FAULT_WORD[ADDR_BITS-1:0]) begin
+                    if (coupling_on && port == 0 && !memory[FAULT_WORD][FAULT_BIT] && merged[FAULT_BIT])
+                        memory[VICTIM_WORD][FAULT_BIT] <= 1'b1;
+                    if (decoder_on)
+                        memory[VICTIM_WORD] <= merged;
+                end
 
                 // Two ports on one word at one edge have no defined outcome.
                 // The read data or the written word is corrupted so that any

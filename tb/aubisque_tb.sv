@@ -19,6 +19,7 @@ module aubisque_tb;
   localparam realtime SETTLE        = 0.05;
   localparam realtime RESET_MIN     = 200.0;
   localparam realtime RESTART_DELAY = 100.0;
+  localparam realtime RESET_LONG    = 10000.0;
 
   localparam int CLEAR_CYCLES   = 552;
   localparam int READY_EDGES    = 6;
@@ -617,6 +618,45 @@ module aubisque_tb;
       fail($sformatf("APB write of %02h to %02h: pslverr %b", data, address, error));
   endtask
 
+  // reads of one register back to back, each setup right after a transfer
+  task automatic apb_read_burst(input logic [5:0] address, input int count, output logic [7:0] values[$]);
+    logic [7:0] data;
+    bit         ready;
+    int         waits;
+    values.delete();
+    @(posedge pclk);
+    #(APB_DRIVE);
+    psel   = 1'b1;
+    pwrite = 1'b0;
+    paddr  = address;
+    for (int transfer = 0; transfer < count; transfer++) begin
+      penable = 1'b0;
+      pwdata  = 8'(scene_random.next());
+      @(posedge pclk);
+      #(APB_DRIVE);
+      penable = 1'b1;
+
+      waits = 0;
+      forever begin
+        #(APB_PERIOD - APB_DRIVE - SAMPLE_LEAD);
+        ready = pready === 1'b1;
+        data  = prdata;
+        #(SAMPLE_LEAD + APB_DRIVE);
+        if (ready)
+          break;
+        waits++;
+        if (waits > APB_WAIT_LIMIT) begin
+          fail($sformatf("APB read burst of %02h: no pready after %0d cycles", address, waits));
+          break;
+        end
+      end
+      values.push_back(data);
+    end
+    psel    = 1'b0;
+    penable = 1'b0;
+    {pwrite, paddr, pwdata} = 15'(scene_random.next());
+  endtask
+
   task automatic apb_expect(input logic [5:0] address, input logic [7:0] expected,
                             input logic [7:0] mask, input string what);
     logic [7:0] data;
@@ -879,6 +919,9 @@ module aubisque_tb;
     queue_case(1'b0);
     wait_idle(2.0e5, {what, " preload"});
     check_mirrors(blocks_received, clamped, {what, " preload"});
+    apb_expect(REG_STATUS, 8'h01, 8'h01, {what, " STATUS after clamps"});
+    apb_write(REG_STATUS, 8'h01);
+    apb_expect(REG_STATUS, 8'h00, 8'h01, {what, " STATUS after clearing"});
 
     // reset in the middle of a long block
     load_case("workload");
@@ -894,8 +937,10 @@ module aubisque_tb;
       read_control_at_release(8'h01);
     join
     check_mirrors(0, 0, {what, " mirrors after reset"});
+    apb_expect(REG_STATUS, 8'h00, 8'h01, {what, " STATUS after the counts returned to 0"});
     wait_idle(2.0e5, {what, " fresh blocks"});
     check_mirrors(case_blocks, 0, {what, " fresh blocks"});
+    apb_expect(REG_STATUS, 8'h00, 8'h01, {what, " STATUS after fresh blocks"});
     stall_per_mille = 0;
   endtask
 
@@ -977,6 +1022,7 @@ module aubisque_tb;
     logic [7:0] data;
     logic       error;
     int         waits;
+    logic [7:0] counts[$];
 
     apb_write(REG_CTRL, 8'h01);
     load_case("out_of_range");
@@ -998,7 +1044,9 @@ module aubisque_tb;
       read_during_reset();
     join
     apb_expect(REG_CTRL, 8'h00, 8'h01, "CTRL after presetn");
-    apb_expect(REG_STATUS, 8'h00, 8'h06, "STATUS after presetn");
+    wait_apb_cycles(MIRROR_CYCLES + 2);
+    apb_expect(REG_STATUS, 8'h00, 8'h07, "STATUS after presetn");
+    apb_expect(REG_CLAMP_COUNT, 8'(clamped), 8'hFF, "CLAMP_COUNT after presetn");
     apb_expect(REG_PROCMON_LO, 8'h00, 8'hFF, "PROCMON_LO after presetn");
     apb_expect(REG_PROCMON_HI, 8'h00, 8'hFF, "PROCMON_HI after presetn");
     apb_expect(REG_ID, ID_VALUE, 8'hFF, "ID after presetn");
@@ -1015,6 +1063,8 @@ module aubisque_tb;
           fail($sformatf("APB read of CONFIG right after presetn: %02h pslverr %b", data, error));
       end
     join
+    wait_apb_cycles(MIRROR_CYCLES + 2);
+    apb_expect(REG_STATUS, 8'h00, 8'h07, "STATUS after a minimum presetn");
 
     // coding went on: the block and later clamps still count
     load_case("out_of_range");
@@ -1023,6 +1073,31 @@ module aubisque_tb;
     stall_per_mille = 0;
     check_mirrors(3, 2 * clamped, "after presetn");
     apb_expect(REG_STATUS, 8'h01, 8'h07, "STATUS after new clamps");
+
+    // A block ends inside a long presetn. Reads from its release on return
+    // the reset value or the new count, never a snapshot from before it.
+    load_case("short_blocks");
+    @(posedge pclk);
+    #(APB_DRIVE - 1.0);
+    fork
+      reset_pulse(1'b0, 1'b0, 1'b1, RESET_LONG);
+      begin
+        #(RESET_MIN);
+        queue_block(0, 1'b0);
+      end
+      begin
+        #(RESET_LONG - APB_DRIVE);
+        apb_read_burst(REG_BLOCK_COUNT, 8, counts);
+      end
+    join
+    if (send_q.size() != 0 || expect_q.size() != 0 ||
+        last_output_time > apb_release_time - (MIRROR_CYCLES + 2) * APB_PERIOD)
+      fail("block sent in the long presetn was not delivered well before its release");
+    foreach (counts[i])
+      if (counts[i] !== 8'h00 && counts[i] !== 8'd4)
+        fail($sformatf("BLOCK_COUNT read %0d after a long presetn returns %0d, expected 0 or 4", i, counts[i]));
+    if (counts.size() == 0 || counts[$] !== 8'd4)
+      fail("BLOCK_COUNT does not show the block completed in the long presetn");
   endtask
 
   // ==========================================================================
@@ -1293,21 +1368,31 @@ module aubisque_tb;
     end
   endtask
 
-  // the macro sizes given to +sram_fault select the memories expected to fail
-  function automatic logic [8:0] expected_bist_result();
-    string      faults;
+  // the macro sizes given to the fault plusargs select the memories expected to fail
+  function automatic logic [8:0] faulty_memories(string sizes);
     logic [8:0] result;
     result = 9'd0;
-    if (!$value$plusargs("sram_fault=%s", faults))
-      return result;
-    for (int i = 0; i + 6 <= faults.len(); i++) begin
-      if (faults.substr(i, i + 5) == "512x32")
+    for (int i = 0; i + 6 <= sizes.len(); i++) begin
+      if (sizes.substr(i, i + 5) == "512x32")
         result |= 9'b1_0000_0001;
-      if (faults.substr(i, i + 5) == "256x32")
+      if (sizes.substr(i, i + 5) == "256x32")
         result |= 9'b0_1100_0000;
-      if (i + 7 <= faults.len() && faults.substr(i, i + 6) == "1024x32")
+      if (i + 7 <= sizes.len() && sizes.substr(i, i + 6) == "1024x32")
         result |= (models == 5) ? 9'b0_0011_1110 : 9'b0_0001_1110;
     end
+    return result;
+  endfunction
+
+  function automatic logic [8:0] expected_bist_result();
+    string      sizes;
+    logic [8:0] result;
+    result = 9'd0;
+    if ($value$plusargs("sram_fault=%s", sizes))
+      result |= faulty_memories(sizes);
+    if ($value$plusargs("sram_coupling=%s", sizes))
+      result |= faulty_memories(sizes);
+    if ($value$plusargs("sram_decoder=%s", sizes))
+      result |= faulty_memories(sizes);
     return result;
   endfunction
 
@@ -1315,10 +1400,13 @@ module aubisque_tb;
     logic [8:0] result;
     bit         fault;
     int         cycles;
+    logic [7:0] data;
+    logic       error;
+    int         waits;
     result = expected_bist_result();
     fault  = result != 9'd0;
     if (test_name == "mbist_fault" && !fault)
-      fail("mbist_fault needs +sram_fault with a macro size");
+      fail("mbist_fault needs +sram_fault, +sram_coupling or +sram_decoder with a macro size");
 
     load_case("short_blocks");
     queue_case(1'b0);
@@ -1366,9 +1454,11 @@ module aubisque_tb;
       fork
         watch_closed_ports();
       join_none
-      wait_if_cycles(200);
+      // long enough for the model clear and a one-symbol block
+      wait_if_cycles(600);
       if (host_inputs != 0)
         fail($sformatf("%0d symbols accepted in test_mode", host_inputs));
+      apb_expect(REG_BLOCK_COUNT, 8'h00, 8'hFF, "test_mode, BLOCK_COUNT");
       bist_watch = 1'b0;
       wait_if_cycles(2);
 
@@ -1381,6 +1471,21 @@ module aubisque_tb;
       scan_en = 1'b0;
       wait_if_cycles(2);
       output_hold = 1'b0;
+
+      // In test_mode presetn drives the APB reset directly, so an access
+      // set up one ns after it rises already takes a single wait state.
+      @(posedge pclk);
+      #(APB_DRIVE - 1.0);
+      fork
+        reset_pulse(1'b0, 1'b0, 1'b1, RESET_MIN);
+        begin
+          #(RESET_MIN - APB_DRIVE);
+          apb_access(1'b0, REG_ID, 8'h00, data, error, waits);
+          if (data !== ID_VALUE || error !== 1'b0 || waits != 1)
+            fail($sformatf("APB read of ID right after presetn in test_mode: %02h pslverr %b, %0d wait states",
+                           data, error, waits));
+        end
+      join
 
       // back to functional mode inside a full reset
       load_case("partner");
