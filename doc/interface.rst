@@ -105,7 +105,9 @@ one wait state: ``pready`` is low in the first cycle with ``psel`` and
 ``penable`` high, and high in the second. ``prdata`` and ``pslverr`` are valid
 while ``pready`` is high. While the APB logic is in reset ``pready`` stays low,
 so an access started in reset, or in the first cycles after ``presetn`` rises,
-is extended until the logic is ready.
+is extended until the logic is ready. In ``func`` and ``bist`` the APB logic
+leaves reset within three ``pclk`` edges after ``presetn`` rises, and in
+``test_mode`` at once.
 
 3.4 Latency
 -----------
@@ -149,10 +151,12 @@ Memories are numbered 0 ``u_fifo_in``, 1 to 5 ``u_model0`` to ``u_model4``, 6
 ``u_weight0``, 7 ``u_weight1`` and 8 ``u_fifo_out``. With four models, bit 5 of
 ``MBIST_RESULT0`` reads 0.
 
-``STATUS.clamp`` is set when the mirrored ``CLAMP_COUNT`` rises, and is
-cleared by writing 1 to bit 0. A core reset, which returns the count to 0,
-does not set it, and once ``CLAMP_COUNT`` has saturated further clamps no
-longer set it. Bits 1 and 2 mirror the BIST pins. The process
+``STATUS.clamp`` is set when the mirrored ``CLAMP_COUNT`` rises between two
+snapshots, and is cleared by writing 1 to bit 0. Neither a core reset, which
+returns the count to 0, nor ``presetn``, after which the mirror reloads, sets
+it. Clamps that happen while ``presetn`` is asserted, or before the first
+snapshot after its release, are counted but not flagged, and once
+``CLAMP_COUNT`` has saturated further clamps no longer set it. Bits 1 and 2 mirror the BIST pins. The process
 monitor counts the rising edges of its oscillator output over windows of 1,024
 ``pclk`` cycles while ``CTRL`` bit 0 is 1, and the registers hold the count of
 the last complete window. The count is exact for oscillator outputs slower
