@@ -14,6 +14,11 @@ set models            5
 set core_side         2260.0
 set ring_gap          60.0
 
+# Each side of the die holds, from the outside in: the seal ring's margin,
+# the bond pads, the pad cells and the gap for the core ring.
+set sealring_margin   70.0
+set bondpad_master    bondpad_70x70
+
 # ---- macros and keep-out ---------------------------------------------------
 
 set macro_halo        20.0
@@ -24,3 +29,37 @@ set keepout_fraction  0.1
 
 set place_density     0.62
 set scan_chains       8
+
+# ---- clock tree ------------------------------------------------------------
+
+set cts_cluster_size  8
+set sram_clock_lead   0.8
+set sram_clock_buffer sg13g2_buf_4
+set sram_branch_step  500.0
+
+# ---- timing repair ---------------------------------------------------------
+
+set setup_margin      0.05
+set hold_margin       0.1
+
+# ---- spare cells -----------------------------------------------------------
+
+# Clusters are planned this close to each flop, so that legalization may
+# move them and the reach still holds.
+set spare_reach       150.0
+set spare_aim         130.0
+set spare_pitch       180.0
+set channel_max       400.0
+set spare_cells       {nand sg13g2_nand2_1 nor sg13g2_nor2_1 inv sg13g2_inv_1 flop sg13g2_sdfrbpq_1}
+
+# ---- routing ---------------------------------------------------------------
+
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin    20
+set decap_cells       {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells        {sg13g2_fill_2 sg13g2_fill_1}
+
+# ---- routed repair ---------------------------------------------------------
+
+set eco_rounds        3
+set eco_hold_margin   0.05

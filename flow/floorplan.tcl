@@ -68,7 +68,10 @@ set side        [microns [expr {int(ceil($core_side * $dbu / $core_step)) * $cor
 # is rounded up to that step as well.
 set pad_height  [microns [[$db findMaster sg13g2_Corner] getHeight]]
 set pad_step    [microns [[$db findMaster sg13g2_Filler200] getWidth]]
-set margin      [snap_up [expr {$pad_height + $ring_gap}] [microns $core_step]]
+set bondpad     [$db findMaster $bondpad_master]
+set bond_depth  [microns [$bondpad getHeight]]
+set pad_offset  [expr {$sealring_margin + $bond_depth}]
+set margin      [snap_up [expr {$pad_offset + $pad_height + $ring_gap}] [microns $core_step]]
 set die         [snap_up [expr {$side + 2 * $margin}] $pad_step]
 
 initialize_floorplan -site CoreSite \
@@ -80,7 +83,7 @@ set x0    [microns [$core xMin]]
 set y0    [microns [$core yMin]]
 set x1    [microns [$core xMax]]
 set y1    [microns [$core yMax]]
-puts "floorplan: die $die um, core side $side um at ($x0, $y0)"
+puts "floorplan: die $die um, core side $side um at ($x0, $y0), pad rows $pad_offset um in"
 
 # ---- routing tracks --------------------------------------------------------
 
@@ -102,7 +105,7 @@ make_tracks TopMetal2
 
 make_fake_io_site -name pad_site    -width $pad_step   -height $pad_height
 make_fake_io_site -name corner_site -width $pad_height -height $pad_height
-make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site corner_site -offset 0
+make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site corner_site -offset $pad_offset
 
 # ---- pads from the pad list ------------------------------------------------
 
@@ -122,6 +125,7 @@ while {[gets $pads_file line] >= 0} {
   }
   set row_key [string toupper [string index $pad_side 0]]
   lappend side_pads($row_key) [list $order $instance]
+  lappend pad_instances $instance
   incr pad_count
 }
 close $pads_file
@@ -152,6 +156,37 @@ add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 connect_by_abutment
+
+# ---- bond pads -------------------------------------------------------------
+
+# One bond pad outside each pad cell, centred on its pad edge. A supply pad
+# has no pad pin, so its bond pad pin joins the pad's own supply net.
+set pad_width [microns [[$db findMaster sg13g2_IOPadIn] getWidth]]
+set bond_x    [expr {($pad_width - [microns [$bondpad getWidth]]) / 2}]
+place_bondpad -bond $bondpad_master -offset [list $bond_x [expr {-$bond_depth}]] {*}$pad_instances
+
+# A bond pad only abuts its pad's pin, and shapes that merely touch are not
+# joined by every trace: a strip of the top layer over the shared edge is.
+set top_layer [$tech findLayer TopMetal2]
+set overlap   [expr {round(2.0 * $dbu)}]
+foreach bond [$block getInsts] {
+  if {[[$bond getMaster] getName] ne $bondpad_master} continue
+  set net [[$bond findITerm pad] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set bond_box [$bond getBBox]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $bond} continue
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer pin
+      if {$layer ne $top_layer} continue
+      set hull [list [expr {min([$pin xMin], [$bond_box xMin])}] [expr {min([$pin yMin], [$bond_box yMin])}] \
+                     [expr {max([$pin xMax], [$bond_box xMax])}] [expr {max([$pin yMax], [$bond_box yMax])}]]
+      set strip [list [expr {max([$pin xMin] - $overlap, [lindex $hull 0])}] [expr {max([$pin yMin] - $overlap, [lindex $hull 1])}] \
+                      [expr {min([$pin xMax] + $overlap, [lindex $hull 2])}] [expr {min([$pin yMax] + $overlap, [lindex $hull 3])}]]
+      odb::dbSBox_create [odb::dbSWire_create $net ROUTED] $top_layer {*}$strip NONE
+    }
+  }
+}
 
 set pad_pins {}
 foreach bterm [$block getBTerms] {

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : layout stages from netlist to placed design
+# flow.mk : layout stages from netlist to final design
 # ============================================================================
 
 PNR            ?= openroad
@@ -24,12 +24,19 @@ LAYOUT_ENV      = NETLIST=$(LAYOUT_NETLIST) SDC_FUNC=$(LAYOUT_SDC) PADS_CSV=$(LA
                   LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS)
 FLOW_COMMON     = flow/config.tcl flow/setup.tcl
 
-.PHONY: floorplan pdn place picture check-floorplan check-floorplan-fault place-faults
+.PHONY: floorplan pdn place cts spares route eco finish layout picture \
+        check-floorplan check-floorplan-fault place-faults
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn:       $(LAYOUT_DIR)/2_pdn.odb
 place:     $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/aubisque_placed.png
-picture:   $(LAYOUT_DIR)/aubisque_placed.png
+cts:       $(LAYOUT_DIR)/4_cts.odb
+spares:    $(LAYOUT_DIR)/4_spares.odb
+route:     $(LAYOUT_DIR)/5_route.odb
+eco:       $(LAYOUT_DIR)/6_eco.odb
+finish:    $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/aubisque_final.png
+layout:    finish
+picture:   $(LAYOUT_DIR)/aubisque_placed.png $(LAYOUT_DIR)/aubisque_final.png
 
 # ---- stage runner ----------------------------------------------------------
 
@@ -70,10 +77,37 @@ $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/aubisque_place
     $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(LAYOUT_SDC)
 	$(call run_stage,$(PNR),flow/place.tcl,3_place)
 
-# The router's database cannot be opened by the viewer, so the picture is
+# Each stage after placement starts from the database of the one before,
+# and all of them read every mode's constraints.
+FLOW_TIMED      = $(FLOW_COMMON) flow/checks.tcl flow/timing.tcl $(SDC_FILES)
+
+$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def &: \
+    $(LAYOUT_DIR)/3_place.odb flow/cts.tcl flow/scan.tcl $(FLOW_TIMED)
+	$(call run_stage,$(PNR),flow/cts.tcl,4_cts)
+
+$(LAYOUT_DIR)/4_spares.odb $(LAYOUT_DIR)/4_spares.def $(LAYOUT_DIR)/spare_clusters.csv &: \
+    $(LAYOUT_DIR)/4_cts.odb flow/spares.tcl $(FLOW_TIMED)
+	$(call run_stage,$(PNR),flow/spares.tcl,4_spares)
+
+$(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def &: \
+    $(LAYOUT_DIR)/4_spares.odb flow/route.tcl $(FLOW_TIMED)
+	$(call run_stage,$(PNR),flow/route.tcl,5_route)
+
+$(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.def &: \
+    $(LAYOUT_DIR)/5_route.odb flow/eco.tcl $(FLOW_TIMED)
+	$(call run_stage,$(PNR),flow/eco.tcl,6_eco)
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_logic.v \
+    $(LAYOUT_DIR)/final_timing.rpt &: $(LAYOUT_DIR)/6_eco.odb flow/finish.tcl $(FLOW_TIMED)
+	$(call run_stage,$(PNR),flow/finish.tcl,final)
+
+# The router's database cannot be opened by the viewer, so the pictures are
 # drawn from the DEF.
 $(LAYOUT_DIR)/aubisque_placed.png: $(LAYOUT_DIR)/3_place.def flow/picture.tcl flow/setup.tcl
 	$(call run_stage,DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER),flow/picture.tcl,picture)
+
+$(LAYOUT_DIR)/aubisque_final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl flow/setup.tcl
+	$(call run_stage,DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER),flow/picture.tcl,picture_final)
 
 # ---- floorplan check -------------------------------------------------------
 
@@ -124,3 +158,60 @@ place-faults: $(LAYOUT_DIR)/2_pdn.odb $(FAULT_DIR)/missing_port.sdc $(FAULT_DIR)
 	  fi; \
 	  echo "place-faults: $$fault stopped the stage: $$(grep -m1 'checks:.*\(unconstrained\|not exist\|unconnected\|illegal\)' $$dir/3_place.log)"; \
 	done
+
+# ============================================================================
+# GDS and trial DRC
+# ============================================================================
+
+KIT_KLAYOUT   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+FINAL_DEF     = $(LAYOUT_DIR)/final.def
+FINAL_GDS     = $(LAYOUT_DIR)/final.gds
+DRC_TRIAL_DIR = $(LAYOUT_DIR)/drc_trial
+DRC_PARTS    ?= 8
+
+.PHONY: gds drc-trial
+
+gds: $(FINAL_GDS)
+
+# The GDS steps follow a stamp of the routed DEF's contents rather than the
+# DEF itself, or make would rerun every layout stage that is older than its
+# scripts. A missing DEF stops them, even where older GDS files stand.
+DEF_STAMP     = $(LAYOUT_DIR)/final_def.md5
+
+$(DEF_STAMP): FORCE
+	@test -f $(FINAL_DEF) || { echo "gds: $(FINAL_DEF) is missing; run the layout first"; exit 1; }
+	@md5sum $(FINAL_DEF) | cmp -s - $@ || md5sum $(FINAL_DEF) > $@
+
+# Runs one step, keeps its log, appends its run time and shows the log's end.
+define gds_step
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "gds: $(1)"
+	@start=$$(date +%s); status=0; \
+	{ $(2); } > $(LAYOUT_DIR)/$(1).log 2>&1 || status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/runtimes.txt; \
+	tail -n 16 $(LAYOUT_DIR)/$(1).log; exit $$status
+endef
+
+# The kit's generator draws the ring just inside a die outline that starts
+# at the origin; the stream step checks that the two agree.
+$(LAYOUT_DIR)/sealring.gds: $(DEF_STAMP)
+	@read -r width height <<< "$$(awk '/^UNITS DISTANCE/ {unit = $$4} \
+	    /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit}' $(FINAL_DEF))"; \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$$width -rd height=$$height -rd output=$(abspath $@) > $(LAYOUT_DIR)/sealring.log 2>&1 \
+	    || { cat $(LAYOUT_DIR)/sealring.log; exit 1; }
+
+$(LAYOUT_DIR)/stream.gds: $(DEF_STAMP) $(LAYOUT_DIR)/sealring.gds flow/stream.py $(PROCMON_VIEWS)
+	$(call gds_step,stream,python3 flow/stream.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR) --sram $(SRAM_DIR) \
+	    --procmon $(PROCMON_DIR) --sealring $(LAYOUT_DIR)/sealring.gds --out $@ --report $(LAYOUT_DIR)/gds_cells.txt)
+
+$(FINAL_GDS): $(LAYOUT_DIR)/stream.gds flow/fill.py
+	$(call gds_step,fill,python3 flow/fill.py --gds $< --out $@ --report $(LAYOUT_DIR)/gds_density.txt --threads 4)
+
+# The kit's deck with density, without its extra rules. The deck exits 1 on
+# any marker, so the counts decide; they fail on a run that did not finish.
+drc-trial: $(FINAL_GDS)
+	rm -rf $(DRC_TRIAL_DIR)
+	$(call gds_step,drc_trial,python3 $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(abspath $<) --topcell=aubisque \
+	    --mp=$(DRC_PARTS) --density_thr=1 --disable_extra_rules --run_dir=$(abspath $(DRC_TRIAL_DIR)) || true)
+	python3 flow/drc_counts.py --run $(DRC_TRIAL_DIR) --gds $< --out $(LAYOUT_DIR)/drc_trial.txt

@@ -104,12 +104,15 @@ proc ring_segment {net side} {
   return $best
 }
 
-proc overlaps_other_net {net layer x0 y0 x1 y1} {
+# Another net's wire, or a strap of the net's own grid, whose via at the
+# ring would overlap the pad strap's and break the cut spacing
+proc strap_blocked {net layer x0 y0 x1 y1} {
   foreach other [[ord::get_db_block] getNets] {
-    if {![$other isSpecial] || $other eq $net} continue
+    if {![$other isSpecial]} continue
     foreach swire [$other getSWires] {
       foreach sbox [$swire getWires] {
         if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} continue
+        if {$other eq $net && [$sbox getWireShapeType] ne "STRIPE"} continue
         if {[$sbox xMin] < $x1 && [$sbox xMax] > $x0 && [$sbox yMin] < $y1 && [$sbox yMax] > $y0} {
           return 1
         }
@@ -172,7 +175,7 @@ proc pad_strap {inst net_name pin_name} {
       if {$a < $span_lo || $b > $span_hi} continue
       set box [expr {$upright ? [list $a $lo $b $hi] : [list $lo $a $hi $b]}]
       lassign $box x0 y0 x1 y1
-      if {![overlaps_other_net $net $try_layer [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
+      if {![strap_blocked $net $try_layer [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
             [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]} {
         set placed 1
         break

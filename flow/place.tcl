@@ -60,4 +60,4 @@ report_design_area
 
 write_db      $::env(LAYOUT_DIR)/3_place.odb
 write_def     $::env(LAYOUT_DIR)/3_place.def
-write_verilog $::env(LAYOUT_DIR)/aubisque_placed.v
+write_verilog -remove_cells [list $bondpad_master] $::env(LAYOUT_DIR)/aubisque_placed.v

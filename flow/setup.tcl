@@ -15,6 +15,7 @@ if {[[ord::get_db] getTech] eq "NULL"} {
   read_lef $platform_dir/lef/sg13g2_tech.lef
   read_lef $platform_dir/lef/sg13g2_stdcell.lef
   read_lef $platform_dir/lef/sg13g2_io.lef
+  read_lef $platform_dir/lef/bondpad_70x70.lef
   foreach sram $srams {
     read_lef $sram_dir/lef/$sram.lef
   }
@@ -37,12 +38,14 @@ array set corner_suffix {
 define_corners slow typ fast
 foreach corner {slow typ fast} {
   array set suffix $corner_suffix($corner)
-  read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$suffix(stdcell).lib
-  read_liberty -corner $corner $platform_dir/lib/sg13g2_io_$suffix(io).lib
-  foreach sram $srams {
-    read_liberty -corner $corner $sram_dir/lib/${sram}_$suffix(sram).lib
+  set corner_liberty($corner) [list \
+    $platform_dir/lib/sg13g2_stdcell_$suffix(stdcell).lib \
+    $platform_dir/lib/sg13g2_io_$suffix(io).lib \
+    {*}[lmap sram $srams { file join $sram_dir lib ${sram}_$suffix(sram).lib }] \
+    $procmon_dir/aubisque_procmon_$suffix(stdcell).lib]
+  foreach liberty $corner_liberty($corner) {
+    read_liberty -corner $corner $liberty
   }
-  read_liberty -corner $corner $procmon_dir/aubisque_procmon_$suffix(stdcell).lib
 }
 
 # ---- cell choice and parasitics --------------------------------------------

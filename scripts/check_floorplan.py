@@ -222,7 +222,7 @@ def main():
     obstructions = defaultdict(lambda: defaultdict(float))
     platform = Path(args.platform)
     for lef in (platform / "lef/sg13g2_tech.lef", platform / "lef/sg13g2_stdcell.lef", platform / "lef/sg13g2_io.lef",
-                Path(args.procmon) / "aubisque_procmon.lef"):
+                platform / "lef/bondpad_70x70.lef", Path(args.procmon) / "aubisque_procmon.lef"):
         read_lef(lef, sizes, obstructions)
     for words in ("1024x32", "512x32", "256x32"):
         read_lef(Path(args.sram) / f"lef/RM_IHPSG13_2P_{words}_c2_bm_bist.lef", sizes, obstructions)

@@ -1,0 +1,266 @@
+# ============================================================================
+# cts.tcl : clock trees, SRAM clock branches and timing repair
+# ============================================================================
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/config.tcl
+read_db $::env(LAYOUT_DIR)/3_place.odb
+source $flow_dir/setup.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/timing.tcl
+
+read_constraints $::env(SDC_FUNC)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+foreach clock {clk_core clk_if pclk} {
+  set clock_root($clock) [pad_core_net $clock]
+  set clock_of([$clock_root($clock) getName]) $clock
+}
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+
+# The SRAM clock pins come off the clock nets before the tree is built, or
+# the builder balances them with the registers. Each SRAM gets a branch of
+# its own per clock once the tree stands.
+set branches {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  set registers [sram_pin_registers $inst]
+  set pins_by_net {}
+  foreach pin $sram_clock_pins {
+    set iterm [$inst findITerm $pin]
+    dict lappend pins_by_net [[$iterm getNet] getName] $pin
+    $iterm disconnect
+  }
+  dict for {net pins} $pins_by_net {
+    if {![dict exists $registers $net]} {
+      error "cts: [$inst getName] has no pin registers on $net"
+    }
+    lappend branches [list $inst $clock_of($net) $pins [dict get $registers $net]]
+  }
+}
+puts "cts: [llength $branches] SRAM clock branches to hang"
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size
+
+# A clock of a few registers can be left without a tree
+foreach clock {clk_core clk_if pclk} {
+  set direct 0
+  foreach iterm [$clock_root($clock) getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+      incr direct
+    }
+  }
+  if {$direct > 0} {
+    puts "cts: $clock drives $direct registers straight from its pad, buffered now"
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$clock_root($clock) getName] \
+      -buffer_name ${clock}_root -net_name ${clock}_root
+  }
+}
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# ============================================================================
+# SRAM clock branches
+# ============================================================================
+
+proc add_cell {master name x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc add_clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc iterm_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc iterm_xy {iterm} {
+  lrange [$iterm getAvgXY] 1 2
+}
+
+# Delay cell nearest a wanted delay at the slow corner, from rough figures
+# for a light load
+proc delay_cell {wanted} {
+  set best ""
+  foreach {master delay} {sg13g2_buf_1 0.09 sg13g2_dlygate4sd1_1 0.30 sg13g2_dlygate4sd2_1 0.37 sg13g2_dlygate4sd3_1 0.70} {
+    if {$best eq "" || abs($delay - $wanted) < abs([lindex $best 1] - $wanted)} {
+      set best [list $master $delay]
+    }
+  }
+  return $best
+}
+
+# A branch starts at a root buffer beside the clock pad and runs to the
+# SRAM through buffers at most one step apart. Its last buffer drives the
+# SRAM's clock pins alone.
+proc build_branch {root_net from name sram pins} {
+  global sram_branch_step sram_clock_buffer
+  lassign $from x0 y0
+  set x1 0
+  set y1 0
+  foreach pin $pins {
+    lassign [iterm_xy [$sram findITerm $pin]] x y
+    set x1 [expr {$x1 + $x / [llength $pins]}]
+    set y1 [expr {$y1 + $y / [llength $pins]}]
+  }
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {max(0, int(ceil($length / ($sram_branch_step * 1000.0))) - 1)}]
+  set net    $root_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {$length * $stage / ($stages + 1)}]
+    set run   [expr {abs($x1 - $x0)}]
+    if {$along <= $run} {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run)}]
+    }
+    set cell [add_cell sg13g2_buf_8 ${name}_$stage $x $y]
+    [$cell findITerm A] connect $net
+    set net [add_clock_net ${name}_$stage]
+    [$cell findITerm X] connect $net
+  }
+  set cell [add_cell $sram_clock_buffer $name $x1 $y1]
+  [$cell findITerm A] connect $net
+  set net [add_clock_net $name]
+  [$cell findITerm X] connect $net
+  foreach pin $pins {
+    [$sram findITerm $pin] connect $net
+  }
+  return $cell
+}
+
+# Puts a cell ahead of a driver's input, for delay
+proc delay_input {inst master name} {
+  set input [$inst findITerm A]
+  set net   [$input getNet]
+  lassign [iterm_xy $input] x y
+  set cell  [add_cell $master $name $x $y]
+  $input disconnect
+  [$cell findITerm A] connect $net
+  set delayed [add_clock_net $name]
+  [$cell findITerm X] connect $delayed
+  $input connect $delayed
+  return $cell
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: [$net getName] has no driver"
+}
+
+# Branches share a root buffer per seven, beside the pad
+set built {}
+foreach branch $branches {
+  lassign $branch sram clock pins registers
+  if {![info exists root_count($clock)] || $root_count($clock) == 7} {
+    set name ${clock}_sram_root[llength [array names root_net $clock,*]]
+    set cell [add_cell sg13g2_buf_16 $name {*}[iterm_xy [net_driver $clock_root($clock)]]]
+    [$cell findITerm A] connect $clock_root($clock)
+    set root_net($clock,$name) [add_clock_net $name]
+    [$cell findITerm X] connect $root_net($clock,$name)
+    set current_root($clock) $root_net($clock,$name)
+    set root_count($clock) 0
+  }
+  incr root_count($clock)
+  regexp {([^.]+)\.g_macro} [$sram getName] -> label
+  set name   ${label}_${clock}_branch
+  set root   $current_root($clock)
+  set buffer [build_branch $root [iterm_xy [net_driver $root]] $name $sram $pins]
+  lappend built [list $sram $clock $pins $registers $buffer $name]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Each branch is then timed against the mean clock arrival of its pin
+# registers. A branch that leads too far takes delay cells ahead of its
+# last buffer; where it leads too little, the pin registers' own leaf nets
+# take them.
+set lead_tolerance 0.05
+foreach branch $built {
+  lassign $branch sram clock pins registers buffer name
+  set register_pins [lmap inst $registers { iterm_pin [$inst findITerm CLK] }]
+  set sram_pin      [iterm_pin [$sram findITerm [lindex $pins 0]]]
+  for {set try 0} {1} {incr try} {
+    set registers_at [lindex [arrival_spread $register_pins slow] 0]
+    set lead [expr {$registers_at - [clock_arrival $sram_pin slow]}]
+    set miss [expr {$lead - $sram_clock_lead}]
+    if {abs($miss) < $lead_tolerance || $try == 4} break
+    if {$miss > 0} {
+      set buffer [delay_input $buffer [lindex [delay_cell $miss] 0] ${name}_delay$try]
+    } else {
+      # The leaf buffer alone gives about a tenth of a nanosecond
+      set rest   [expr {-$miss - 0.1}]
+      set leaves {}
+      foreach inst $registers {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [iterm_pin [$inst findITerm CLK]]
+      }
+      set leaf 0
+      dict for {net loads} $leaves {
+        insert_buffer -buffer_cell $sram_clock_buffer -load_pins $loads \
+          -buffer_name ${name}_late${try}_$leaf -net_name ${name}_late${try}_$leaf
+        if {$rest > 0.15} {
+          set first [lindex $loads 0]
+          set iterm [[$block findInst [get_full_name [get_cells -of_objects $first]]] findITerm [get_name $first]]
+          delay_input [[net_driver [$iterm getNet]] getInst] [lindex [delay_cell $rest] 0] ${name}_late${try}_${leaf}_delay
+        }
+        incr leaf
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s leads its %d pin registers by %.3f ns at the slow corner" $name [llength $registers] $lead]
+}
+
+# Repair would size or remove the branch cells and undo the leads
+set_dont_touch [get_cells {*_branch* *_sram_root*}]
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Port budgets count from the registers' mean clock arrival, so the
+# constraints are read again on the finished tree, with the shift and BIST
+# modes beside them: shift paths between the trees need hold repair too.
+read_modes
+estimate_parasitics -placement
+report_stage_timing tree
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage_timing cts
+report_sram_leads cts
+report_port_clocks cts
+report_clock_skew
+
+write_db  $::env(LAYOUT_DIR)/4_cts.odb
+write_def $::env(LAYOUT_DIR)/4_cts.def

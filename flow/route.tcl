@@ -1,0 +1,108 @@
+# ============================================================================
+# route.tcl : global route, antenna repair, decap and detailed route
+# ============================================================================
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/config.tcl
+read_db $::env(LAYOUT_DIR)/4_spares.odb
+source $flow_dir/setup.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/timing.tcl
+
+read_modes
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# ============================================================================
+# SRAM antenna diodes
+# ============================================================================
+
+# The SRAM LEFs carry no antenna figures, so the checker passes nets across
+# their edges that break the rule in the GDS. Each SRAM input and each gate
+# that an SRAM output drives gets a diode beside it.
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set diode [$db findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net iterm} {
+  global block diode diodes
+  lassign [$iterm getAvgXY] ok x y
+  set inst [odb::dbInst_create $block $diode sram_diode_$diodes]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr diodes
+}
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} continue
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      add_diode $net $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          add_diode $net $load
+        }
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+puts "route: $diodes antenna diodes at the SRAM pins"
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Metal2 carries the pin access of the rows, so it keeps most of its tracks
+# free for the detailed router.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_report_file $::env(LAYOUT_DIR)/5_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing global_route
+
+# ---- antennas --------------------------------------------------------------
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
+detailed_placement
+check_antennas
+
+# ---- repair on global routes -----------------------------------------------
+
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(LAYOUT_DIR)/5_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_stage_timing repaired_global_route
+
+# ============================================================================
+# Decap and detailed route
+# ============================================================================
+
+# Decap and fill go in before the router, which then keeps its wires clear
+# of the decap cells' Metal1. The largest cell that fits is taken first, so
+# fill cells stand only in gaps too narrow for decap.
+filler_placement -prefix FILL_ [concat $decap_cells $fill_cells]
+global_connect
+check_placement
+
+detailed_route -output_drc $::env(LAYOUT_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(LAYOUT_DIR)/5_route_antennas.rpt
+
+write_db  $::env(LAYOUT_DIR)/5_route.odb
+write_def $::env(LAYOUT_DIR)/5_route.def
+
+# The extractor refuses the pad-side port nets, whose pins only overlap, so
+# the stage is timed on the global routes.
+estimate_parasitics -global_routing
+report_stage_timing route
