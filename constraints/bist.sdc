@@ -14,7 +14,6 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 1 [get_ports mbist_en]
 
 source $common/board.sdc
-source /opt/signoff/sdc.tcl
 
 source $common/host.sdc
 source $common/host_data.sdc

@@ -14,7 +14,6 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source $common/board.sdc
-source /opt/signoff/sdc.tcl
 
 # ---------------------------------------------------------------------------
 # Scan ports
@@ -27,7 +26,7 @@ set scan_inputs  [get_ports {in_data[*] scan_en}]
 set scan_outputs [get_ports {out_data[*]}]
 
 foreach clock {clk_core clk_if pclk} {
-    set tester [at_mean_arrival $clock]
+    set tester [list -clock $clock]
     set_input_delay  {*}$tester -add_delay -min 2.0  $scan_inputs
     set_input_delay  {*}$tester -add_delay -max 9.0  $scan_inputs
     set_output_delay {*}$tester -add_delay -min 0.0  $scan_outputs

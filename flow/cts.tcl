@@ -64,7 +64,7 @@ foreach clock {clk_core clk_if pclk} {
   if {$direct > 0} {
     puts "cts: $clock drives $direct registers straight from its pad, buffered now"
     insert_buffer -buffer_cell sg13g2_buf_8 -net [$clock_root($clock) getName] \
-      -buffer_name ${clock}_root -net_name ${clock}_root
+      -buffer_name ${clock}_root -net_name ${clock}_root_net
   }
 }
 
@@ -82,8 +82,10 @@ proc add_cell {master name x y} {
   return $inst
 }
 
+# Net names differ from the cells' names: the parasitics file would
+# otherwise read a net's inner nodes as pins of the cell of that name.
 proc add_clock_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -221,7 +223,7 @@ foreach branch $built {
       set leaf 0
       dict for {net loads} $leaves {
         insert_buffer -buffer_cell $sram_clock_buffer -load_pins $loads \
-          -buffer_name ${name}_late${try}_$leaf -net_name ${name}_late${try}_$leaf
+          -buffer_name ${name}_late${try}_$leaf -net_name ${name}_late${try}_${leaf}_net
         if {$rest > 0.15} {
           set first [lindex $loads 0]
           set iterm [[$block findInst [get_full_name [get_cells -of_objects $first]]] findITerm [get_name $first]]

@@ -260,7 +260,7 @@ foreach place $places {
     set inst [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${prefix}_$tie]
     $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${prefix}_$tie]
+    set net [odb::dbNet_create $block ${prefix}_${tie}_net]
     [$inst findITerm L_LO] connect $net
     foreach {role pins} $loads {
       foreach pin $pins {

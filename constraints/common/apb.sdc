@@ -2,7 +2,9 @@
 # apb.sdc : APB slave on pclk
 # ============================================================================
 
-set apb_clock   [at_mean_arrival pclk]
+# Budgets count from the edge at the clock pad: the ports are
+# system-synchronous, so the tree's insertion comes out of them
+set apb_clock   [list -clock pclk]
 set apb_inputs  [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr}]
 

@@ -2,7 +2,9 @@
 # host.sdc : host port handshakes on clk_if
 # ============================================================================
 
-set host_clock   [at_mean_arrival clk_if]
+# Budgets count from the edge at the clock pad: the ports are
+# system-synchronous, so the tree's insertion comes out of them
+set host_clock   [list -clock clk_if]
 set host_inputs  [get_ports {in_sor in_eob in_valid out_ready}]
 set host_outputs [get_ports {in_ready out_last out_valid}]
 

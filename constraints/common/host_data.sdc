@@ -2,7 +2,9 @@
 # host_data.sdc : host data buses on clk_if
 # ============================================================================
 
-set data_clock [at_mean_arrival clk_if]
+# Budgets count from the edge at the clock pad: the ports are
+# system-synchronous, so the tree's insertion comes out of them
+set data_clock [list -clock clk_if]
 
 set_input_delay  {*}$data_clock -min 2.0 [get_ports {in_data[*]}]
 set_input_delay  {*}$data_clock -max 9.0 [get_ports {in_data[*]}]
