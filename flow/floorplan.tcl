@@ -166,8 +166,11 @@ set bond_x    [expr {($pad_width - [microns [$bondpad getWidth]]) / 2}]
 place_bondpad -bond $bondpad_master -offset [list $bond_x [expr {-$bond_depth}]] {*}$pad_instances
 
 # A bond pad only abuts its pad's pin, and shapes that merely touch are not
-# joined by every trace: a strip of the top layer over the shared edge is.
-set top_layer [$tech findLayer TopMetal2]
+# joined by every trace: a strip over the shared edge is. Both cells have
+# the pin on every metal, and Metal5 keeps the signal nets within the
+# routing layers. The port's one pin, in place of the bond pad's top-metal
+# pin, covers the bond pad on the same layer.
+set top_layer [$tech findLayer Metal5]
 set overlap   [expr {round(2.0 * $dbu)}]
 foreach bond [$block getInsts] {
   if {[[$bond getMaster] getName] ne $bondpad_master} continue
@@ -186,17 +189,16 @@ foreach bond [$block getInsts] {
       odb::dbSBox_create [odb::dbSWire_create $net ROUTED] $top_layer {*}$strip NONE
     }
   }
-}
-
-set pad_pins {}
-foreach bterm [$block getBTerms] {
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "pad"} {
-      lappend pad_pins [$iterm getName]
+  foreach bterm [$net getBTerms] {
+    foreach old [$bterm getBPins] {
+      odb::dbBPin_destroy $old
     }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $top_layer [$bond_box xMin] [$bond_box yMin] [$bond_box xMax] [$bond_box yMax]
+    $pin setPlacementStatus FIRM
   }
 }
-place_io_terminals $pad_pins
+
 remove_io_rows
 
 # ============================================================================
