@@ -101,9 +101,9 @@ EARLY_INPUT ?= build/layout/3_place.def
 early: $(EARLY_INPUT)
 	$(SIGNOFF) --early $(EARLY_INPUT) --out build/signoff/early
 
-# Lock, design, bench and mutants: the part of sign-off that needs no layout
+# Lock, design, bench, coverage and mutants: the sign-off that needs no layout
 signoff-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff:
 	$(SIGNOFF)

@@ -23,7 +23,7 @@ R1     high      Symbol n writes node 4 while symbol n+1 reads        Forwarding
 R2     high      With 8 bytes free a symbol is admitted while about   Byte credit of 1,536 slots reserving each    ``test=backpressure`` (bursty and long
                  three symbols are in flight; the FIFO overflows.     symbol's worst case (specification 11).      stalls, output compared with the model)
 R3     high      A block of constant 63 makes every byte 0xFF and an  Bit stuffing after 0xFF, one held byte.       ``model`` const63 case past 2,048 bytes;
-                 unbounded pending count deadlocks admission.                                                      ``test=symbols`` const63 case
+                 unbounded pending count deadlocks admission.                                                      ``test=symbols`` const_run case
 R4     high      Register-to-pin SRAM inputs miss the macros' hold    Each SRAM clocked about 0.8 ns ahead of its  Sign-off hold slack in every mode at slow
                  of about 1.0 ns at the slow corner.                  pin registers on its own clock branch.       and fast; instance count in the run table
 R5     high      A black box over the keep-out fails density and      Placeholder with its own GDS and fill,       Sign-off drc with density; the floorplan

@@ -14,6 +14,13 @@ synth = "build/synth/aubisque.v"
 def   = "build/layout/$stage.def"
 gds   = "build/layout/final.gds"
 
+# ---- decks ------------------------------------------------------------------
+
+# The extra rules take over an hour on a die of this size; a release run
+# leaves them out above 10,000 cells as well.
+[decks]
+extra_rules = false
+
 # ---- views: the kit's cells with its pads and bond pads ----------------------
 
 [platform]
