@@ -133,9 +133,11 @@ proc scan_stitch {chains report} {
     }
   }
 
-  # Each chain starts on a clk_if flop near its scan-in pad. in_data is a
-  # clk_if input, and a head on another clock would turn the scan-in path
-  # into a crossing that the functional constraints bound to a core period.
+  # Each chain starts on a clk_if flop of the input port near its scan-in
+  # pad. in_data is a clk_if input, and a head on another clock would turn
+  # the scan-in path into a crossing that the functional constraints bound
+  # to a core period. The SRAM pin registers on clk_if are clocked late, so
+  # as heads they would fall outside the port registers' skew bound.
   set head_clock [pad_core_net clk_if]
   set heads {}
   for {set chain 0} {$chain < $chains} {incr chain} {
@@ -145,6 +147,7 @@ proc scan_stitch {chains report} {
     set best    ""
     foreach inst $flops {
       if {[[$inst findITerm CLK] getNet] ne $head_clock || [string match *meta* [$inst getName]]} continue
+      if {![string match u_core.u_in.* [$inst getName]]} continue
       if {[lsearch -exact $heads $inst] >= 0} continue
       lassign [$inst getLocation] x y
       set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
@@ -164,26 +167,40 @@ proc scan_stitch {chains report} {
   }
   set total [expr {[llength $flops] + $chains}]
 
+  # A synchronizer's first stage may feed its second stage alone, so the
+  # second stage follows it in the chain and the two are never split.
+  foreach inst $flops {
+    set stem [regsub {\$.*$} [$inst getName] {}]
+    set stage($stem) $inst
+  }
+  set units {}
+  set paired {}
+  foreach inst $flops {
+    if {[dict exists $paired [$inst getName]]} continue
+    set stem [regsub {\$.*$} [$inst getName] {}]
+    if {[regsub {\.meta(\[|$)} $stem {.q\1} second] && [info exists stage($second)]} {
+      lappend units [list $inst $stage($second)]
+      dict set paired [$stage($second) getName] 1
+    } else {
+      lappend units [list $inst]
+    }
+  }
+
   # ---- chains ---------------------------------------------------------------
 
   set out [open $report w]
   set lockups 0
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set rest    [llength $flops]
+    set rest    [llength $units]
     set first   [expr {$chain * $rest / $chains}]
     set last    [expr {($chain + 1) * $rest / $chains - 1}]
-    set members [list [lindex $heads $chain] {*}[lrange $flops $first $last]]
+    set members [list [lindex $heads $chain] {*}[concat {*}[lrange $units $first $last]]]
 
     # A chain must not end on the first stage of a synchronizer, where shift
-    # data would arrive from another clock: the last other flop goes last.
-    set index [expr {[llength $members] - 1}]
-    while {$index > 0 && [string match *meta* [[lindex $members $index] getName]]} {
-      incr index -1
+    # data would arrive from another clock
+    if {[string match *meta* [[lindex $members end] getName]]} {
+      error "scan: chain $chain ends on [[lindex $members end] getName]"
     }
-    if {$index == 0} {
-      error "scan: chain $chain holds only synchronizer stages"
-    }
-    set members [list {*}[lreplace $members $index $index] [lindex $members $index]]
 
     set previous  [pad_core_net "in_data\[$chain\]"]
     set prev_clk  ""

@@ -7,12 +7,13 @@ design   = "design.json"
 patience = 4
 
 [vars]
-stage = "final"
+layout = "layout"
+stage  = "final"
 
 [files]
 synth = "build/synth/aubisque.v"
-def   = "build/layout/$stage.def"
-gds   = "build/layout/final.gds"
+def   = "build/$layout/$stage.def"
+gds   = "build/$layout/final.gds"
 
 # ---- decks ------------------------------------------------------------------
 
