@@ -173,14 +173,20 @@ proc scan_stitch {chains report} {
     set stem [regsub {\$.*$} [$inst getName] {}]
     set stage($stem) $inst
   }
-  set units {}
-  set paired {}
+  set partner {}
+  set paired  {}
   foreach inst $flops {
-    if {[dict exists $paired [$inst getName]]} continue
     set stem [regsub {\$.*$} [$inst getName] {}]
     if {[regsub {\.meta(\[|$)} $stem {.q\1} second] && [info exists stage($second)]} {
-      lappend units [list $inst $stage($second)]
+      dict set partner [$inst getName] $stage($second)
       dict set paired [$stage($second) getName] 1
+    }
+  }
+  set units {}
+  foreach inst $flops {
+    if {[dict exists $paired [$inst getName]]} continue
+    if {[dict exists $partner [$inst getName]]} {
+      lappend units [list $inst [dict get $partner [$inst getName]]]
     } else {
       lappend units [list $inst]
     }
