@@ -105,8 +105,12 @@ early: $(EARLY_INPUT)
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# The whole level from the sources: layout, GDS, sign-off, then the checks
+# that sign-off does not make
 signoff:
+	$(MAKE) layout gds
 	$(SIGNOFF)
+	$(MAKE) own-checks check-floorplan
 
 ci: model lint signoff-function synth place place-faults equiv-placed equiv-fault early \
     check-floorplan check-floorplan-fault scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault

@@ -161,10 +161,11 @@ foreach clock $clocks {
     $clock $count $low $mean $high $skew]
 }
 
-# Every flop on exactly one of the clocks, spare flops aside
+# Every flop on exactly one of the clocks, spare flops too: each hangs on
+# the nearest leaf of its tree
 set flops 0
 foreach name [array names master_of] {
-  if {[regexp {^sg13g2_s?df} $master_of($name)] && ![regexp {(^|[./])spare_[0-9]+_} $name]} {
+  if {[regexp {^sg13g2_s?df} $master_of($name)]} {
     incr flops
   }
 }
