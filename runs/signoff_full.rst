@@ -10,7 +10,7 @@ Whole sign-off of the chip
 =======
 
 ``signoff run signoff/aubisque.toml`` ran twice on the merged GDS: first on
-the layout of commit ``4830d44`` (2,298 um core after the core was fixed), then,
+the layout of commit ``f7b60c3``, which fixed the 2,298 um core, then,
 with ``--record``, on the layout that ``make layout`` and ``make gds`` build at
 commit ``e3baeb0``. Both ran every group at the slow, typical and fast corners
 in ``func``, ``shift`` and ``bist``, DRC with density and without the kit's extra

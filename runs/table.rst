@@ -22,7 +22,7 @@ place_models5            placement   45559a9      +1.228    0.000     n/r       
 place_models4            placement   45559a9      +1.271    0.000     n/r       n/r      n/r    499,604     25,055
 signoff_timing_first     routed      0b145b0      +1.529    0.000     +0.082    7        n/r    n/r         n/r
 signoff_timing_first (3) routed      5c4591f      +1.509    0.000     +0.016    n/r      n/r    n/r         n/r
-signoff_full_first       GDS         4830d44      +1.740    0.000     +0.048    n/r      0      665,940     n/r
+signoff_full_first       GDS         f7b60c3      +1.740    0.000     +0.048    n/r      0      665,940     n/r
 signoff_full             GDS         e3baeb0      +1.428    0.000     +0.069    n/r      0      647,164     36,460
 =======================  ==========  ===========  ========  ========  ========  =======  =====  ==========  =========
 
