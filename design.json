@@ -62,6 +62,7 @@
   "bench": {
     "top": "aubisque_tb",
     "files": [
+      "tb/sram_2p_model.v",
       "tb/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
       "tb/RM_IHPSG13_2P_1024x32_c2_bm_bist.v",
       "tb/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
