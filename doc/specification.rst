@@ -498,10 +498,11 @@ higher. The macro area is 1.815 mm2 (five 1024x32 at 0.2642 mm2, two 512x32 at
 The keep-out is a square of side ``S * sqrt(0.1)`` (714 um) at the northeast
 corner of the core. On each side the die adds a 60 um gap for the core ring,
 the 180 um I/O cells, the 70 um bond pads outside them and 70 um for the seal
-ring, 380 um in all, rounded up to the placement grid (393 um). With the
-2,268 um core of the first placement the die is 3,055 um square, which holds
-the 25 south pads (25 x 80 um) with room. The core side is fixed at RTL freeze
-from the measured cell area.
+ring, 380 um in all, rounded up to the placement grid (393 um). The core side
+was fixed at RTL freeze from the routed layout's cell area (647,164 um2 without
+fill and decap), which gives 51.8% at a core of 2,298.24 um. The die is then
+3,085 um square (9,517,225 um2), which holds the 25 south pads (25 x 80 um)
+with room.
 
 16.2 Macro placement
 --------------------

@@ -36,3 +36,4 @@ Records:
 - ``signoff_timing_first.rst``: parasitics, port budgets and ideal clocks.
 - ``gds_drc_trial.rst``: merged GDS, fill and the trial DRC.
 - ``signoff_full.rst``: the whole sign-off, first with two misses, then PASS.
+- ``mutants.rst``: surviving mutants and the tests added for them.
