@@ -118,3 +118,15 @@ load_ff = 10000
 [[goal]]
 figure = "bench_qualities_per_us"   # FIGURE qualities_per_us from the workload run
 min    = 17.0
+
+# ---- outline, fixed at RTL freeze ---------------------------------------------
+
+[[goal]]
+figure = "core_area_um2"            # square core of 2,298.24 um for 52% utilization
+min    = 5281000
+max    = 5283000
+
+[[goal]]
+figure = "die_area_um2"             # 3,085 um square die around that core
+min    = 9516000
+max    = 9518500
