@@ -40,6 +40,7 @@ PLACED_NETLIST = build/layout/aubisque_placed.v
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/testability.mk
 
 .PHONY: ci model lint synth synth-models4 equiv equiv-placed equiv-fault early signoff-function bench signoff clean
 
@@ -130,7 +131,7 @@ clean:
 
 .PHONY: own-checks own-check-faults scan-shift reset-xcheck check-spares check-decap check-layers \
         clock-report scan-shift-fault reset-xcheck-fault check-spares-fault check-decap-fault \
-        check-layers-fault clock-report-fault
+        check-layers-fault clock-report-fault antenna-strict antenna-strict-fault cell-classes
 
 OWN_DIR        = build/own_checks
 FINAL_DEF     ?= build/layout/final.def
@@ -240,6 +241,26 @@ check-decap-fault:
 check-layers-fault:
 	@python3 scripts/plant_check_fault.py layer-high $(FINAL_DEF) $(OWN_DIR)/faults/layer-high.def
 	@$(call expect_failure,layer-high,$(CHECK_FINAL) layers --def $(OWN_DIR)/faults/layer-high.def,wired above)
+
+# ---- antennas with diodes judged per metal level ------------------------------
+
+FINAL_GDS_CHECKED ?= build/layout/final.gds
+ANTENNA_DIR       ?= $(OWN_DIR)/antenna_strict
+
+# Over half an hour on the final GDS, so it runs on its own, outside CI
+antenna-strict:
+	python3 scripts/antenna_strict.py --gds $(FINAL_GDS_CHECKED) --out $(ANTENNA_DIR)
+
+# A gate on a large Metal1 plate with no diode
+antenna-strict-fault:
+	@$(call expect_failure,antenna-plate,python3 scripts/antenna_strict.py --plant-fault \
+	    --gds $(OWN_DIR)/faults/antenna_plate.gds --top plate --out $(OWN_DIR)/faults/antenna_plate,ANTENNA FAIL)
+
+# ---- cell classes ---------------------------------------------------------------
+
+cell-classes:
+	python3 scripts/cell_classes.py placed=$(LAYOUT_DIR)/3_place.def final=$(LAYOUT_DIR)/final.def \
+	    --out $(OWN_DIR)/cell_classes.txt
 
 # ---- clock tree ---------------------------------------------------------------
 

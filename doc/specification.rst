@@ -420,21 +420,84 @@ more.
 13. Test
 ========
 
-Full scan uses eight chains, with scan-in on ``in_data[7:0]`` and scan-out on
-``out_data[7:0]``, selected by ``test_mode``. In ``test_mode`` the resets come
-straight from their pads, and the SRAM memory enables are held low while
-``scan_en`` is high, so capture cycles use the functional ports.
+13.1 Scan
+---------
 
-Memory BIST runs a March C- test on all nine SRAMs through their BIST ports,
-writing through one port and reading through the other and then the reverse.
-A second, shorter pass runs through the functional ports. For the ports on
-``clk_core``, the controller's address and data are selected in front of the
-functional pin registers. The ``clk_if`` ports of the two FIFOs are tested by a
-sequencer and comparator of their own on ``clk_if``, started and answered
-through a request/acknowledge handshake, because a broadcast from ``clk_core``
-would reach their registers with bits from different operations. ``mbist_en``
-starts BIST after reset. ``mbist_done`` and ``mbist_fail`` are pins, and the
-result of each memory is readable over APB.
+Full scan uses eight chains, with scan-in on ``in_data[7:0]`` and scan-out on
+``out_data[7:0]``, selected by ``test_mode``. Every flop is a scan cell of the
+kind described in *Testarea Sistemelor, 18. Proiectarea generică bazată pe
+scan* (generic scan-based design), section 3: a multiplexer in front of the
+flop takes the functional input or the scan input, selected by ``scan_en``.
+The layout flow swaps each flop for its kit twin with that multiplexer
+(``sg13g2_dfrbpq`` for ``sg13g2_sdfrbpq``) after the floorplan, and stitches
+the chains after global placement.
+
+The chains are stitched by location. The flops are grouped by clock and, within
+a clock, ordered along a space-filling curve over the core, and the order is cut
+into eight chains of nearly equal length. Each chain starts on a ``clk_if``
+register of the input port next to its scan-in pad. A lockup latch
+(``sg13g2_dllrq_1``, open while the clock of the previous flop is low) is
+inserted wherever a chain passes from one clock tree to another. The first
+stage of every synchronizer is placed directly ahead of its own second stage,
+and a chain that would end on a first stage stops the flow. The spare flops are
+left out of the chains.
+
+In ``test_mode`` the ``clk_if`` and core resets come straight from their pads
+through a kit multiplexer, and the two APB reset synchronizers are bypassed, so
+that every reset is a control point held by the tester, as the same document
+recommends for clear inputs (sections 2.1 and 2.2). The clocks have no gating
+and no internal source, so each tree is driven from its own pad and shift runs
+on all three at 50 ns (*Synthèse de haut niveau pour la testabilité en-ligne*,
+section 2.3, clock isolation). The ports stay closed in ``test_mode``
+(``in_ready`` and ``out_valid`` low, ``in_valid`` and ``out_ready`` ignored).
+
+13.2 SRAM pins
+--------------
+
+The SRAM arrays are kept out of scan and are tested by BIST, the memory-array
+isolation and BIST techniques listed in *Synthèse de haut niveau pour la
+testabilité en-ligne*, section 2.3.1. The logic around them is made observable
+with scan cells at the macro pins, as in *Testarea Sistemelor, 18. Proiectarea
+generică bazată pe scan*, section 3 (a scan cell on a line gives both its
+control and its observation). Every address, data, mask, read and write
+enable input of both functional ports and both BIST ports is driven straight
+from a register, and every data output is captured straight into a register.
+These pin registers are scan flops in the chains. The only logic between a pin
+register and its pin is the gate on each of the four memory enables, which
+holds the enable low while ``scan_en`` is high (the memory enables are among
+the control points that section 2.1 of the same document names), so shift never
+reaches an array and capture cycles use the functional ports. ``A_DLY`` and
+``B_DLY`` and the BIST byte masks are tied to 1, and the clock pins are driven
+from the clock trees.
+
+A register that drives an input pin is observed through the chains, and the
+pin itself through the array: BIST writes a word through that pin and reads it
+back into a capture register. Memory BIST runs a March C- test on all nine
+SRAMs through their BIST ports, writing through one port and reading through
+the other and then the reverse. A second, shorter pass runs through the
+functional ports and compares the words in the functional capture registers,
+so it reaches the functional pins and the macro's internal port select
+(``A_BIST_EN`` and ``B_BIST_EN``, which the controller changes between the two
+passes). For the ports on ``clk_core``, the controller's address and data are
+selected in front of the functional pin registers. The ``clk_if`` ports of the
+two FIFOs are tested by a sequencer and comparator of their own on ``clk_if``,
+started and answered through a request/acknowledge handshake, because a
+broadcast from ``clk_core`` would reach their registers with bits from
+different operations. ``mbist_en`` starts BIST after reset. ``mbist_done`` and
+``mbist_fail`` are pins, and the result of each memory is readable over APB.
+
+13.3 Testability measures
+-------------------------
+
+The observability of the final netlist in ``test_mode`` is checked with the
+SCOAP controllability and observability measures of *Digital Testing:
+Testability Measures* (slides "SCOAP Measures", "Sequential Measures" and
+"Testability Computation"). ``test_mode`` is held at 1, scan flop outputs are
+set by shifting and their inputs are seen by shifting out, and an SRAM pin
+counts as seen or set through a BIST write and read. A net that no chain, pin
+or BIST pass observes fails the check. The exceptions are named in the
+check: the port inputs that ``test_mode`` closes, the ``pwdata`` bits that no
+register uses and the functional inputs of the reset multiplexers.
 
 14. Memories
 ============
