@@ -41,6 +41,7 @@ PLACED_NETLIST = build/layout/aubisque_placed.v
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/testability.mk
+include flow/views.mk
 
 .PHONY: ci model lint synth synth-models4 equiv equiv-placed equiv-fault early signoff-function bench signoff clean
 
