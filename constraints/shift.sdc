@@ -50,6 +50,26 @@ set_false_path -hold -from $idle_inputs
 source $common/status.sdc
 source $common/async.sdc
 
+# ---------------------------------------------------------------------------
+# Functional crossings
+# ---------------------------------------------------------------------------
+
+# Functional paths between the clocks end on D pins, behind synchronizers,
+# and have no hold check in the functional mode. Timing the clocks together
+# here gives them none either. Scan paths between the trees end on scan
+# inputs, behind lockup latches, and keep theirs.
+set clocks {clk_core clk_if pclk}
+foreach clock $clocks {
+    set functional_inputs {}
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -data_pins] {
+        if {[string match */D [get_full_name $pin]]} {
+            lappend functional_inputs $pin
+        }
+    }
+    set others [get_clocks [lsearch -all -inline -exact -not $clocks $clock]]
+    set_false_path -hold -from $others -to $functional_inputs
+}
+
 # mbist_en is static here and changes only while every reset is asserted.
 # Its paths are bounded to one core period, without hold.
 set_max_delay 9.708 -ignore_clock_latency -from [get_ports mbist_en]

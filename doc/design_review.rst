@@ -45,7 +45,7 @@ R12    medium    A fixed spare-cell grid leaves flops by the macros   Clusters p
                  190 um from a cluster.                                                                            database
 R13    medium    Interface input hold at the slow corner leaves only  ``clk_if`` insertion kept under 1.8 ns or     Sign-off hold slack on the interface inputs
                  1.8 ns for ``clk_if`` insertion.                     delay cells on the inputs.                   at slow and fast
-R14    low       The text gave 59 signal pads where the table has 61.  Pad totals from one pad table.              Floorplan check script (77 pads, sides)
+R14    low       The text gave 59 signal pads where the table has 61   Pad totals from one pad table.              Floorplan check script (77 pads, sides)
 =====  ========  ===================================================  ===========================================  ===========================================
 
 2. Second review

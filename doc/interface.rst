@@ -2,9 +2,9 @@
 .. interface.rst : Aubisque ports, protocols and registers
 .. ===========================================================================
 
-==================================
+=======================================
 Aubisque interface: ports and registers
-==================================
+=======================================
 
 1. Ports
 ========

@@ -575,18 +575,18 @@ the logic that uses them. All coordinates are derived from ``S`` and the macro
 sizes, with 20 um halos and at least 80 um between macros and from the
 keep-out.
 
-===========================  ====================================  ===========  ==========
-Macros                       Place                                 Orientation  Pins face
-===========================  ====================================  ===========  ==========
-``u_model0`` to ``u_model2``  south edge: flush left, centre,       MX           north
-                             flush right
-``u_model3``, ``u_model4``   north edge: flush left, and west of   R0           south
-                             the keep-out
+============================  =====================================  ===========  ==========
+Macros                        Place                                  Orientation  Pins face
+============================  =====================================  ===========  ==========
+``u_model0`` to ``u_model2``  south edge: flush left, centre,        MX           north
+                              flush right
+``u_model3``, ``u_model4``    north edge: flush left, and west of    R0           south
+                              the keep-out
 ``u_weight0``, ``u_weight1``  centre, side by side, at about 0.44 S  R0           south
-``u_fifo_in``                west edge, at about 0.62 S             R0           south
-``u_fifo_out``               east edge, top 80 um below the         R0           south
-                             keep-out
-===========================  ====================================  ===========  ==========
+``u_fifo_in``                 west edge, at about 0.62 S             R0           south
+``u_fifo_out``                east edge, top 80 um below the         R0           south
+                              keep-out
+============================  =====================================  ===========  ==========
 
 With five models the south row holds three 685.5 um macros in 2,258 um, leaving
 two channels of about 100 um. The mixer sits in the band between the weights

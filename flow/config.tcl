@@ -19,6 +19,11 @@ set ring_gap          60.0
 set sealring_margin   70.0
 set bondpad_master    bondpad_70x70
 
+# The kit recommends 7 um of exit metal where a pad's metal leaves the bond
+# pad opening. The bond pads stand that far out into the seal ring's
+# margin, which leaves 26 um to the ring, and the merged GDS fills the gap.
+set bond_exit         7.0
+
 # ---- macros and keep-out ---------------------------------------------------
 
 set macro_halo        20.0
@@ -33,9 +38,15 @@ set scan_chains       8
 # ---- clock tree ------------------------------------------------------------
 
 set cts_cluster_size  8
-set sram_clock_lead   0.8
+
+# The specification's clock slew limit is 150 ps at the typical corner; the
+# tree aims under it at register pins, so that the spare flops and the
+# delayed SRAM pin-register leaves added later keep it.
+set cts_sink_slew     0.15
+set sram_clock_lead   0.92
 set sram_clock_buffer sg13g2_buf_4
-set sram_branch_step  500.0
+set sram_branch_step  700.0
+set sram_branch_cell  sg13g2_buf_16
 
 # ---- timing repair ---------------------------------------------------------
 
@@ -51,6 +62,7 @@ set spare_aim         130.0
 set spare_pitch       180.0
 set channel_max       400.0
 set spare_cells       {nand sg13g2_nand2_1 nor sg13g2_nor2_1 inv sg13g2_inv_1 flop sg13g2_sdfrbpq_1}
+set spare_load_cost  40.0
 
 # ---- routing ---------------------------------------------------------------
 
@@ -62,4 +74,7 @@ set fill_cells        {sg13g2_fill_2 sg13g2_fill_1}
 # ---- routed repair ---------------------------------------------------------
 
 set eco_rounds        3
-set eco_hold_margin   0.05
+# Hold on the routed design is read from global-route parasitics, which
+# read 30 to 80 ps more hold slack than extraction at the SRAM pins. A
+# round of repair runs below this margin.
+set eco_hold_margin   0.08

@@ -4,7 +4,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/config.tcl
-read_db $::env(LAYOUT_DIR)/3_place.odb
+read_db $::env(LAYOUT_DIR)/3_spares.odb
 source $flow_dir/setup.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/checks.tcl
@@ -51,7 +51,7 @@ puts "cts: [llength $branches] SRAM clock branches to hang"
 # Clock trees
 # ============================================================================
 
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_sink_slew $cts_sink_slew
 
 # A clock of a few registers can be left without a tree
 foreach clock {clk_core clk_if pclk} {
@@ -94,8 +94,13 @@ proc iterm_pin {iterm} {
   get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
+# A pad's pin has no shape on the rows, so its cell's origin stands in
 proc iterm_xy {iterm} {
-  lrange [$iterm getAvgXY] 1 2
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  list $x $y
 }
 
 # Delay cell nearest a wanted delay at the slow corner, from rough figures
@@ -114,7 +119,7 @@ proc delay_cell {wanted} {
 # SRAM through buffers at most one step apart. Its last buffer drives the
 # SRAM's clock pins alone.
 proc build_branch {root_net from name sram pins} {
-  global sram_branch_step sram_clock_buffer
+  global sram_branch_step sram_branch_cell sram_clock_buffer
   lassign $from x0 y0
   set x1 0
   set y1 0
@@ -136,7 +141,7 @@ proc build_branch {root_net from name sram pins} {
       set x $x1
       set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run)}]
     }
-    set cell [add_cell sg13g2_buf_8 ${name}_$stage $x $y]
+    set cell [add_cell $sram_branch_cell ${name}_$stage $x $y]
     [$cell findITerm A] connect $net
     set net [add_clock_net ${name}_$stage]
     [$cell findITerm X] connect $net
@@ -174,41 +179,163 @@ proc net_driver {net} {
   error "cts: [$net getName] has no driver"
 }
 
-# Branches share a root buffer per seven, beside the pad
+# Lead of a branch over the mean clock arrival of its pin registers
+proc branch_lead {sram pins registers} {
+  set register_pins [lmap inst $registers { iterm_pin [$inst findITerm CLK] }]
+  set sram_pin      [iterm_pin [$sram findITerm [lindex $pins 0]]]
+  set registers_at  [lindex [arrival_spread $register_pins slow] 0]
+  expr {$registers_at - [clock_arrival $sram_pin slow]}
+}
+
+# Clock nets from a register's clock pin up to the pad, nearest first,
+# each with the number of inverters between it and the pad
+proc clock_chain {inst} {
+  set nets {}
+  set inverted {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set driver [[net_driver $net] getInst]
+    lappend inverted [string match sg13g2_inv* [[$driver getMaster] getName]]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  set chain {}
+  set below 0
+  for {set index [expr {[llength $nets] - 1}]} {$index >= 0} {incr index -1} {
+    incr below [lindex $inverted $index]
+    lappend chain [list [lindex $nets $index] $below]
+  }
+  return $chain
+}
+
+# Each branch starts on a net of the register tree above its pin
+# registers, early enough for the lead. The timer's pessimism removal then
+# takes back the shared part of the two clock paths, so that the 5% derate
+# falls only on the lead itself. Taps are nets in the pad's own phase above
+# half the pin registers or more, and the one within reach that shares the
+# most clock path with them is tried first. A branch that then leads by
+# a quarter nanosecond too little moves to the next earlier tap, down to
+# the pad, where clk_if's FIFO ports start; a smaller shortfall is made up
+# below by delaying the pin registers' leaves, which costs a buffer a leaf
+# where the pad's branch would cost hold buffers on most SRAM pins.
+set step_delay     0.15
+set tap_share      0.5
+set lead_tolerance 0.04
+set late_reach     0.25
+
+# Net that a branch hangs on for a tap: a buffer beside the tree's driver,
+# or at the pad a root buffer shared by up to seven branches. Either keeps
+# the branches' wires off the clock's own net.
+proc tap_net {clock net} {
+  global tap_nets root_count current_root clock_root
+  if {$net eq $clock_root($clock)} {
+    if {![info exists root_count($clock)] || $root_count($clock) == 7} {
+      set name ${clock}_sram_root[llength [array names current_root $clock,*]]
+      set cell [add_cell sg13g2_buf_16 $name {*}[iterm_xy [net_driver $net]]]
+      [$cell findITerm A] connect $net
+      set current_root($clock) [add_clock_net $name]
+      set current_root($clock,$name) 1
+      [$cell findITerm X] connect $current_root($clock)
+      set root_count($clock) 0
+    }
+    incr root_count($clock)
+    return $current_root($clock)
+  }
+  set key [$net getName]
+  if {![info exists tap_nets($key)]} {
+    set name ${clock}_sram_tap[array size tap_nets]
+    set cell [add_cell sg13g2_buf_8 $name {*}[iterm_xy [net_driver $net]]]
+    [$cell findITerm A] connect $net
+    set tap_nets($key) [add_clock_net $name]
+    [$cell findITerm X] connect $tap_nets($key)
+  }
+  return $tap_nets($key)
+}
+
 set built {}
 foreach branch $branches {
   lassign $branch sram clock pins registers
-  if {![info exists root_count($clock)] || $root_count($clock) == 7} {
-    set name ${clock}_sram_root[llength [array names root_net $clock,*]]
-    set cell [add_cell sg13g2_buf_16 $name {*}[iterm_xy [net_driver $clock_root($clock)]]]
-    [$cell findITerm A] connect $clock_root($clock)
-    set root_net($clock,$name) [add_clock_net $name]
-    [$cell findITerm X] connect $root_net($clock,$name)
-    set current_root($clock) $root_net($clock,$name)
-    set root_count($clock) 0
-  }
-  incr root_count($clock)
   regexp {([^.]+)\.g_macro} [$sram getName] -> label
-  set name   ${label}_${clock}_branch
-  set root   $current_root($clock)
-  set buffer [build_branch $root [iterm_xy [net_driver $root]] $name $sram $pins]
+  set name ${label}_${clock}_branch
+
+  set served {}
+  foreach inst $registers {
+    foreach entry [clock_chain $inst] {
+      lassign $entry net inverters
+      if {$inverters % 2 == 0} {
+        dict incr served [$net getName]
+      }
+    }
+  }
+  set register_pins [lmap inst $registers { iterm_pin [$inst findITerm CLK] }]
+  set wanted [expr {[lindex [arrival_spread $register_pins slow] 0] - $sram_clock_lead}]
+  lassign [iterm_xy [$sram findITerm [lindex $pins 0]]] sram_x sram_y
+
+  # Taps from the earliest, each with its arrival and reach
+  set taps {}
+  dict for {net_name count} $served {
+    if {$count < $tap_share * [llength $registers]} continue
+    set net    [$block findNet $net_name]
+    set driver [net_driver $net]
+    if {![info exists tree_arrival($net_name)]} {
+      set tree_arrival($net_name) [clock_arrival [iterm_pin $driver] slow]
+    }
+    lassign [iterm_xy $driver] x y
+    set length [expr {(abs($x - $sram_x) + abs($y - $sram_y)) / 1000.0}]
+    set reach  [expr {$step_delay * (1 + floor($length / $sram_branch_step))}]
+    lappend taps [list $net $tree_arrival($net_name) $reach]
+  }
+  set taps [lsort -real -index 1 $taps]
+  if {[lindex $taps 0 0] ne $clock_root($clock)} {
+    set taps [linsert $taps 0 [list $clock_root($clock) 0.0 0.0]]
+  }
+  # Within reach, the tap that shares the most clock path with its pin
+  # registers: their number under it times its arrival
+  set choice 0
+  set shared 0.0
+  set index  0
+  foreach tap $taps {
+    lassign $tap net at reach
+    set gain [expr {[dict get $served [$net getName]] * $at}]
+    if {$at + $reach <= $wanted && $gain > $shared} {
+      set choice $index
+      set shared $gain
+    }
+    incr index
+  }
+
+  set hang   [tap_net $clock [lindex $taps $choice 0]]
+  set buffer [build_branch $hang [iterm_xy [net_driver $hang]] $name $sram $pins]
+  set first  [expr {[$block findInst ${name}_1] ne "NULL" ? [$block findInst ${name}_1] : $buffer}]
+  estimate_parasitics -placement
+  while {$choice > 0 && [set lead [branch_lead $sram $pins $registers]] < $sram_clock_lead - $late_reach} {
+    puts [format "cts: %s leads by %.3f ns from %s, which is too late" $name $lead [[lindex $taps $choice 0] getName]]
+    incr choice -1
+    set input [$first findITerm A]
+    $input disconnect
+    $input connect [tap_net $clock [lindex $taps $choice 0]]
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s starts on %s at %.3f ns, above %d of its %d pin registers" $name \
+    [[lindex $taps $choice 0] getName] [lindex $taps $choice 1] \
+    [dict get $served [[lindex $taps $choice 0] getName]] [llength $registers]]
   lappend built [list $sram $clock $pins $registers $buffer $name]
 }
 detailed_placement
 estimate_parasitics -placement
 
+# ---- branch leads -------------------------------------------------------------
+
 # Each branch is then timed against the mean clock arrival of its pin
 # registers. A branch that leads too far takes delay cells ahead of its
 # last buffer; where it leads too little, the pin registers' own leaf nets
 # take them.
-set lead_tolerance 0.05
 foreach branch $built {
   lassign $branch sram clock pins registers buffer name
-  set register_pins [lmap inst $registers { iterm_pin [$inst findITerm CLK] }]
-  set sram_pin      [iterm_pin [$sram findITerm [lindex $pins 0]]]
   for {set try 0} {1} {incr try} {
-    set registers_at [lindex [arrival_spread $register_pins slow] 0]
-    set lead [expr {$registers_at - [clock_arrival $sram_pin slow]}]
+    set lead [branch_lead $sram $pins $registers]
     set miss [expr {$lead - $sram_clock_lead}]
     if {abs($miss) < $lead_tolerance || $try == 4} break
     if {$miss > 0} {
@@ -239,7 +366,7 @@ foreach branch $built {
 }
 
 # Repair would size or remove the branch cells and undo the leads
-set_dont_touch [get_cells {*_branch* *_sram_root*}]
+set_dont_touch [get_cells {*_branch* *_sram_root* *_sram_tap*}]
 
 # ============================================================================
 # Timing repair

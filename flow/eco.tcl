@@ -43,7 +43,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   estimate_parasitics -global_routing
   lassign [misses] setup hold electrical
   puts [format "eco: round %d starts at setup %.3f ns, hold %.3f ns, %d limit violations" $round $setup $hold $electrical]
-  if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+  if {$setup >= 0 && $hold >= $eco_hold_margin && $electrical == 0} {
     puts "eco: nothing to repair"
     break
   }
@@ -55,7 +55,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   remove_fillers
   global_route -start_incremental
-  repair_design
+  repair_design -case_ports
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -159,36 +159,64 @@ connect_by_abutment
 
 # ---- bond pads -------------------------------------------------------------
 
-# One bond pad outside each pad cell, centred on its pad edge. A supply pad
-# has no pad pin, so its bond pad pin joins the pad's own supply net.
+# One bond pad outside each pad cell, centred on its pad edge and set off
+# by the exit length. A supply pad has no pad pin, so its bond pad pin
+# joins the pad's own supply net.
 set pad_width [microns [[$db findMaster sg13g2_IOPadIn] getWidth]]
 set bond_x    [expr {($pad_width - [microns [$bondpad getWidth]]) / 2}]
-place_bondpad -bond $bondpad_master -offset [list $bond_x [expr {-$bond_depth}]] {*}$pad_instances
+place_bondpad -bond $bondpad_master -offset [list $bond_x [expr {-$bond_depth - $bond_exit}]] {*}$pad_instances
 
-# A bond pad only abuts its pad's pin, and shapes that merely touch are not
-# joined by every trace: a strip over the shared edge is. Both cells have
-# the pin on every metal, and Metal5 keeps the signal nets within the
-# routing layers. The port's one pin, in place of the bond pad's top-metal
-# pin, covers the bond pad on the same layer.
+# Set off from its pad, a bond pad no longer joins the pad's net by
+# abutment, so each is joined by name: the pad pin's net, or for a supply
+# pad the supply that it brings in.
+array set supply_of {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS}
+foreach bond [$block getInsts] {
+  if {[[$bond getMaster] getName] ne $bondpad_master} continue
+  set pad      [$block findInst [string range [$bond getName] [string length IO_BOND_] end]]
+  set bond_pin [$bond findITerm pad]
+  set master   [[$pad getMaster] getName]
+  if {[info exists supply_of($master)]} {
+    set net [$block findNet $supply_of($master)]
+  } else {
+    set net [[$pad findITerm pad] getNet]
+  }
+  if {$net eq "NULL"} {
+    error "floorplan: no net for the bond pad of [$pad getName]"
+  }
+  $bond_pin connect $net
+  $bond_pin setSpecial
+  if {![info exists supply_of($master)]} {
+    $net setSpecial
+    [$pad findITerm pad] setSpecial
+    foreach bterm [$net getBTerms] {
+      $bterm setSpecial
+    }
+  }
+}
+
+# A Metal5 strip joins each bond pad to its pad across the exit gap and
+# overlaps both, for signal and supply pads alike. Metal5 keeps the signal
+# nets within the routing layers. The port's one pin, in place of the bond
+# pad's top-metal pin, covers the bond pad on the same layer.
 set top_layer [$tech findLayer Metal5]
 set overlap   [expr {round(2.0 * $dbu)}]
 foreach bond [$block getInsts] {
   if {[[$bond getMaster] getName] ne $bondpad_master} continue
-  set net [[$bond findITerm pad] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set net      [[$bond findITerm pad] getNet]
   set bond_box [$bond getBBox]
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $bond} continue
-    foreach shape [$iterm getGeometries] {
-      lassign $shape layer pin
-      if {$layer ne $top_layer} continue
-      set hull [list [expr {min([$pin xMin], [$bond_box xMin])}] [expr {min([$pin yMin], [$bond_box yMin])}] \
-                     [expr {max([$pin xMax], [$bond_box xMax])}] [expr {max([$pin yMax], [$bond_box yMax])}]]
-      set strip [list [expr {max([$pin xMin] - $overlap, [lindex $hull 0])}] [expr {max([$pin yMin] - $overlap, [lindex $hull 1])}] \
-                      [expr {min([$pin xMax] + $overlap, [lindex $hull 2])}] [expr {min([$pin yMax] + $overlap, [lindex $hull 3])}]]
-      odb::dbSBox_create [odb::dbSWire_create $net ROUTED] $top_layer {*}$strip NONE
-    }
+  set pad_box  [[$block findInst [string range [$bond getName] [string length IO_BOND_] end]] getBBox]
+  if {[$pad_box yMin] >= [$bond_box yMax]} {
+    set strip [list [$bond_box xMin] [expr {[$bond_box yMax] - $overlap}] [$bond_box xMax] [expr {[$pad_box yMin] + $overlap}]]
+  } elseif {[$pad_box yMax] <= [$bond_box yMin]} {
+    set strip [list [$bond_box xMin] [expr {[$pad_box yMax] - $overlap}] [$bond_box xMax] [expr {[$bond_box yMin] + $overlap}]]
+  } elseif {[$pad_box xMin] >= [$bond_box xMax]} {
+    set strip [list [expr {[$bond_box xMax] - $overlap}] [$bond_box yMin] [expr {[$pad_box xMin] + $overlap}] [$bond_box yMax]]
+  } else {
+    set strip [list [expr {[$pad_box xMax] - $overlap}] [$bond_box yMin] [expr {[$bond_box xMin] + $overlap}] [$bond_box yMax]]
   }
+  odb::dbSBox_create [odb::dbSWire_create $net ROUTED] $top_layer {*}$strip NONE
+  if {[$net getSigType] ne "SIGNAL"} continue
+
   foreach bterm [$net getBTerms] {
     foreach old [$bterm getBPins] {
       odb::dbBPin_destroy $old

@@ -30,8 +30,8 @@ FLOW_COMMON     = flow/config.tcl flow/setup.tcl
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn:       $(LAYOUT_DIR)/2_pdn.odb
 place:     $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/aubisque_placed.png
+spares:    $(LAYOUT_DIR)/3_spares.odb
 cts:       $(LAYOUT_DIR)/4_cts.odb
-spares:    $(LAYOUT_DIR)/4_spares.odb
 route:     $(LAYOUT_DIR)/5_route.odb
 eco:       $(LAYOUT_DIR)/6_eco.odb
 finish:    $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/aubisque_final.png
@@ -81,16 +81,16 @@ $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/aubisque_place
 # and all of them read every mode's constraints.
 FLOW_TIMED      = $(FLOW_COMMON) flow/checks.tcl flow/timing.tcl $(SDC_FILES)
 
+$(LAYOUT_DIR)/3_spares.odb $(LAYOUT_DIR)/3_spares.def $(LAYOUT_DIR)/spare_clusters.csv &: \
+    $(LAYOUT_DIR)/3_place.odb flow/spares.tcl $(FLOW_TIMED)
+	$(call run_stage,$(PNR),flow/spares.tcl,3_spares)
+
 $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def &: \
-    $(LAYOUT_DIR)/3_place.odb flow/cts.tcl flow/scan.tcl $(FLOW_TIMED)
+    $(LAYOUT_DIR)/3_spares.odb flow/cts.tcl flow/scan.tcl $(FLOW_TIMED)
 	$(call run_stage,$(PNR),flow/cts.tcl,4_cts)
 
-$(LAYOUT_DIR)/4_spares.odb $(LAYOUT_DIR)/4_spares.def $(LAYOUT_DIR)/spare_clusters.csv &: \
-    $(LAYOUT_DIR)/4_cts.odb flow/spares.tcl $(FLOW_TIMED)
-	$(call run_stage,$(PNR),flow/spares.tcl,4_spares)
-
 $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def &: \
-    $(LAYOUT_DIR)/4_spares.odb flow/route.tcl $(FLOW_TIMED)
+    $(LAYOUT_DIR)/4_cts.odb flow/route.tcl $(FLOW_TIMED)
 	$(call run_stage,$(PNR),flow/route.tcl,5_route)
 
 $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.def &: \

@@ -25,7 +25,10 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set scan_tails [get_cells -hierarchical *u_scan_tail*]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $scan_tails -filter "direction == output"]]
 
-global_placement -timing_driven -routability_driven -density $place_density
+# Timing weights the nets, but the placer's own buffering stays out of the
+# netlist: it strung thousands of buffers along the reset nets, which repair
+# after placement drives with far fewer.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 # ---- scan chains -----------------------------------------------------------
 
@@ -33,8 +36,11 @@ scan_stitch $scan_chains $::env(LAYOUT_DIR)/scan_chains.txt
 
 # ---- repair and legalization -----------------------------------------------
 
+# The test pins are constants in the functional constraints, and repair
+# leaves the net of a constant port alone unless told, so their buffer
+# trees are asked for.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 
 estimate_parasitics -placement

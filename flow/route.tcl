@@ -4,7 +4,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/config.tcl
-read_db $::env(LAYOUT_DIR)/4_spares.odb
+read_db $::env(LAYOUT_DIR)/4_cts.odb
 source $flow_dir/setup.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/timing.tcl
@@ -13,44 +13,37 @@ read_modes
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # ============================================================================
-# SRAM antenna diodes
+# Placeholder antenna diodes
 # ============================================================================
 
-# The SRAM LEFs carry no antenna figures, so the checker passes nets across
-# their edges that break the rule in the GDS. Each SRAM input and each gate
-# that an SRAM output drives gets a diode beside it.
-set db    [ord::get_db]
-set block [ord::get_db_block]
-set diode [$db findMaster sg13g2_antennanp]
+# The process-monitor placeholder holds no transistors, so no check sees the
+# gates of the real monitor behind its inputs. Each input that the core
+# drives gets a diode beside its pin, which protects those gates whatever
+# area the real cell presents. The SRAMs need none: their views carry the
+# gate and metal areas of every pin, which antenna repair reads.
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set diode  [$db findMaster sg13g2_antennanp]
 set diodes 0
-proc add_diode {net iterm} {
-  global block diode diodes
-  lassign [$iterm getAvgXY] ok x y
-  set inst [odb::dbInst_create $block $diode sram_diode_$diodes]
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  incr diodes
-}
-foreach sram [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} continue
-  foreach iterm [$sram getITerms] {
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "aubisque_procmon"} continue
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    if {[$iterm isInputSignal]} {
-      add_diode $net $iterm
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          add_diode $net $load
-        }
-      }
-    }
+    if {$net eq "NULL" || [$iterm isSpecial] || ![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    set cell [odb::dbInst_create $block $diode procmon_diode_[[$iterm getMTerm] getName]]
+    $cell setLocation [expr {int($x)}] [expr {int($y)}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    incr diodes
   }
+}
+if {$diodes == 0} {
+  error "route: the process-monitor placeholder has no driven input"
 }
 global_connect
 detailed_placement
-puts "route: $diodes antenna diodes at the SRAM pins"
+puts "route: $diodes antenna diodes at the placeholder's inputs"
 
 # ============================================================================
 # Global route
@@ -76,7 +69,7 @@ check_antennas
 
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -4,12 +4,11 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/config.tcl
-read_db $::env(LAYOUT_DIR)/4_cts.odb
+read_db $::env(LAYOUT_DIR)/3_place.odb
 source $flow_dir/setup.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/timing.tcl
 
-read_modes
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -24,6 +23,7 @@ proc inst_centre {inst} {
 # ---- flops and obstacles ---------------------------------------------------
 
 set flops  {}
+set flop_clocks {}
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } elseif {[$inst findITerm CLK] ne "NULL" && [$master getType] eq "CORE"} {
     lappend flops [inst_centre $inst]
+    lappend flop_clocks [[$inst findITerm CLK] getNet]
   }
 }
 
@@ -197,52 +198,26 @@ foreach flop $flops {
 # Every data input is tied low, from two tie cells so that none drives
 # more than the fanout limit. The combinational cells and the ties are kept
 # from repair; the flop stays free. An unclocked flop fails the timing
-# checks, so each spare flop takes its clock from the nearest leaf of a
-# tree that has a load to spare.
+# checks, so each spare flop joins the clock of the flop nearest to it. The
+# clusters are placed before the clock trees are built, so the trees take
+# the spare flops as sinks like any other and keep their slew.
 set spare_ties {
   tie_a  {nand {A B} nor {A B} inv {A}}
   tie_b  {flop {D SCD SCE RESET_B}}
 }
 
-set leaves {}
-foreach net [$block getNets] {
-  set driver ""
-  set loads  0
-  set clocked 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      incr loads
-      if {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
-        set clocked 1
-      }
-    }
-  }
-  if {$clocked && $driver ne "" && [passes_through [$driver getInst]] && $loads < $cts_cluster_size} {
-    lassign [$driver getAvgXY] ok x y
-    lappend leaves [list $net [expr {$x / $dbu}] [expr {$y / $dbu}] $loads]
-  }
-}
-
-proc nearest_leaf {x y} {
+# Clock net of the flop nearest a point
+proc nearest_clock {x y} {
   set best ""
-  set index 0
-  foreach leaf $::leaves {
-    lassign $leaf net leaf_x leaf_y loads
-    set distance [expr {hypot($leaf_x - $x, $leaf_y - $y)}]
-    if {$loads < $::cts_cluster_size && ($best eq "" || $distance < $best_distance)} {
-      set best $index
+  foreach flop $::flops net $::flop_clocks {
+    lassign $flop flop_x flop_y
+    set distance [expr {hypot($flop_x - $x, $flop_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
       set best_distance $distance
     }
-    incr index
   }
-  if {$best eq ""} {
-    error "spares: no clock leaf has a load to spare"
-  }
-  set leaf [lindex $::leaves $best]
-  lset ::leaves $best 3 [expr {[lindex $leaf 3] + 1}]
-  lindex $leaf 0
+  return $best
 }
 
 set cluster 0
@@ -270,7 +245,7 @@ foreach place $places {
     set member($tie) $inst
     lappend cluster_cells($cluster) ${prefix}_$tie
   }
-  [$member(flop) findITerm CLK] connect [nearest_leaf $x $y]
+  [$member(flop) findITerm CLK] connect [nearest_clock $x $y]
   foreach role {nand nor inv tie_a tie_b} {
     set_dont_touch [get_cells ${prefix}_$role]
   }
@@ -319,8 +294,5 @@ if {$worst > $spare_reach} {
   error "spares: a flop lies [format %.1f $worst] um from the nearest cluster, over $spare_reach um"
 }
 
-estimate_parasitics -placement
-report_stage_timing spares
-
-write_db  $::env(LAYOUT_DIR)/4_spares.odb
-write_def $::env(LAYOUT_DIR)/4_spares.def
+write_db  $::env(LAYOUT_DIR)/3_spares.odb
+write_def $::env(LAYOUT_DIR)/3_spares.def

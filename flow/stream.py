@@ -162,6 +162,51 @@ def check(layout, top, counts, layouts, report):
 
 
 # ============================================================================
+# Bond pad exit metal
+# ============================================================================
+
+# The gap between each bond pad and its pad cell is filled on every metal
+# that both carry, for the kit's recommended exit length.
+EXIT_LAYERS = {"Metal2": (10, 0), "Metal3": (30, 0), "Metal4": (50, 0), "Metal5": (67, 0),
+               "TopMetal1": (126, 0), "TopMetal2": (134, 0)}
+EXIT_LENGTH = 7.0
+
+
+def add_exit_metal(layout, top):
+    pads = [inst.dbbox() for inst in top.each_inst() if inst.cell.name.startswith("sg13g2_IOPad")]
+    bonds = [inst.dbbox() for inst in top.each_inst() if inst.cell.name == BOND_PAD]
+    die = top.dbbox()
+    short = []
+    for bond in bonds:
+        nearest = min(("west", bond.left - die.left), ("east", die.right - bond.right),
+                      ("south", bond.bottom - die.bottom), ("north", die.top - bond.top), key=lambda item: item[1])[0]
+        if nearest in ("west", "east"):
+            facing = [pad for pad in pads if pad.bottom < bond.top and pad.top > bond.bottom
+                      and (pad.left >= bond.right if nearest == "west" else pad.right <= bond.left)]
+            pad = min(facing, key=lambda box: abs(box.center().x - bond.center().x))
+            gap = pad.left - bond.right if nearest == "west" else bond.left - pad.right
+            band = (db.DBox(bond.right, bond.bottom, pad.left, bond.top) if nearest == "west"
+                    else db.DBox(pad.right, bond.bottom, bond.left, bond.top))
+        else:
+            facing = [pad for pad in pads if pad.left < bond.right and pad.right > bond.left
+                      and (pad.bottom >= bond.top if nearest == "south" else pad.top <= bond.bottom)]
+            pad = min(facing, key=lambda box: abs(box.center().y - bond.center().y))
+            gap = pad.bottom - bond.top if nearest == "south" else bond.bottom - pad.top
+            band = (db.DBox(bond.left, bond.top, bond.right, pad.bottom) if nearest == "south"
+                    else db.DBox(bond.left, pad.top, bond.right, bond.bottom))
+        if gap < EXIT_LENGTH - 1e-3:
+            short.append(f"{bond} {gap:.2f} um")
+            continue
+        for number, datatype in EXIT_LAYERS.values():
+            top.shapes(layout.layer(number, datatype)).insert(band)
+    if short:
+        print(f"stream: {len(short)} bond pads have under {EXIT_LENGTH} um of exit metal, first {short[0]}")
+        return False
+    print(f"stream: exit metal of {EXIT_LENGTH} um or more beside {len(bonds)} bond pads")
+    return True
+
+
+# ============================================================================
 # Stream
 # ============================================================================
 
@@ -187,7 +232,7 @@ def main():
         sys.exit(f"stream: seal ring {ring.dbbox()} does not match the die {counts['die']}")
     top.insert(db.CellInstArray(ring.cell_index(), db.Trans()))
 
-    passed = check(layout, top, counts, layouts, args.report)
+    passed = add_exit_metal(layout, top) and check(layout, top, counts, layouts, args.report)
 
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
