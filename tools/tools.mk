@@ -117,3 +117,7 @@ endef
 define simulate_check
 $(SIM) sim -nospecify --threads 4 --top $(2) -f $(3) $(if $(4),-I $(4)) > $(1) 2>&1
 endef
+
+# ---- mutant proofs ----------------------------------------------------------
+
+-include tools/mutants.mk
