@@ -196,10 +196,12 @@ foreach bond [$block getInsts] {
 
 # A Metal5 strip joins each bond pad to its pad across the exit gap and
 # overlaps both, for signal and supply pads alike. Metal5 keeps the signal
-# nets within the routing layers. The port's one pin, in place of the bond
-# pad's top-metal pin, covers the bond pad on the same layer.
-set top_layer [$tech findLayer Metal5]
-set overlap   [expr {round(2.0 * $dbu)}]
+# nets within the routing layers. A signal port's one pin, in place of the
+# bond pad's top-metal pin, covers the bond pad on the same layer, and a
+# supply takes a TopMetal2 pin on each of its bond pads.
+set top_layer    [$tech findLayer Metal5]
+set supply_layer [$tech findLayer TopMetal2]
+set overlap      [expr {round(2.0 * $dbu)}]
 foreach bond [$block getInsts] {
   if {[[$bond getMaster] getName] ne $bondpad_master} continue
   set net      [[$bond findITerm pad] getNet]
@@ -215,7 +217,22 @@ foreach bond [$block getInsts] {
     set strip [list [expr {[$pad_box xMax] - $overlap}] [$bond_box yMin] [expr {[$bond_box xMin] + $overlap}] [$bond_box yMax]]
   }
   odb::dbSBox_create [odb::dbSWire_create $net ROUTED] $top_layer {*}$strip NONE
-  if {[$net getSigType] ne "SIGNAL"} continue
+
+  # A supply net takes one TopMetal2 pin on each of its bond pads
+  if {[$net getSigType] ne "SIGNAL"} {
+    set supply [$net getName]
+    set bterm  [$block findBTerm $supply]
+    if {$bterm eq "NULL"} {
+      set bterm [odb::dbBTerm_create $net $supply]
+      $bterm setIoType INPUT
+      $bterm setSigType [$net getSigType]
+      $bterm setSpecial
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $supply_layer [$bond_box xMin] [$bond_box yMin] [$bond_box xMax] [$bond_box yMax]
+    $pin setPlacementStatus FIRM
+    continue
+  }
 
   foreach bterm [$net getBTerms] {
     foreach old [$bterm getBPins] {
