@@ -525,11 +525,26 @@ The input FIFO word holds one symbol: ``{in_eob, in_sor, in_data[7:0]}`` in bits
 Each clock has its own tree from its pad. The SRAMs' hold requirement at the
 slow corner is about 1.0 ns on data, mask and address pins (0.37 ns at the fast
 corner), while a register drives a pin in about 0.35 ns. Each SRAM's clock pins
-are therefore fed from a branch of their own that arrives about 0.8 ns (slow
-corner) before the clock of its pin registers. That clears the input hold and
-adds the same margin to the read path, which binds: a 1024x32 read takes 7.41
-to 7.55 ns at the slow corner, leaving about 1.2 ns of the 9.708 ns cycle after
-0.3 ns of uncertainty and 5% derate.
+are therefore fed from a branch of their own that arrives 0.92 ns (slow corner,
+within 0.6 to 1.0 ns) before the mean clock of its pin registers. That clears
+the input hold and adds the same margin to the read path, which binds: a
+1024x32 read takes 7.41 to 7.55 ns at the slow corner, leaving about 1.2 ns of
+the 9.708 ns cycle after 0.3 ns of uncertainty and 5% derate.
+
+The 5% derate falls on every part of the two clock paths that they do not
+share, which on a branch from the pad is the whole insertion of both, about
+0.25 ns at the slow corner. A branch therefore starts on a net of the register
+tree above at least half of its pin registers, the net with the most shared
+path that still arrives early enough, behind a buffer that keeps the branch's
+wire off the tree. Where the lead falls short by less than 0.25 ns, the pin
+registers' leaves take a buffer and, for more than 0.15 ns, a delay cell; a
+larger shortfall moves the branch to an earlier net, down to the pad. The
+``clk_if`` ports of the two FIFOs start at the pad, since their port
+registers must stay under the insertion limit below.
+
+Spare flops are placed before the trees are built and join the clock of their
+nearest flop, so the trees take them as ordinary sinks. The tree aims its slew
+at register pins at 0.15 ns or less.
 
 The interface inputs hold 2.0 ns after the ``clk_if`` pad edge. Less the input
 pad's delay, that leaves about 1.8 ns for ``clk_if`` insertion at the port
@@ -561,7 +576,11 @@ higher. The macro area is 1.815 mm2 (five 1024x32 at 0.2642 mm2, two 512x32 at
 The keep-out is a square of side ``S * sqrt(0.1)`` (714 um) at the northeast
 corner of the core. On each side the die adds a 60 um gap for the core ring,
 the 180 um I/O cells, the 70 um bond pads outside them and 70 um for the seal
-ring, 380 um in all, rounded up to the placement grid (393 um). The core side
+ring, 380 um in all, rounded up to the placement grid (393 um). The bond pads
+stand 7 um out from their I/O cells into the seal ring's margin, which leaves
+26.6 um to the ring's inner edge, and the gap is filled with metal on Metal2 to
+TopMetal2 across the bond pad's width. That gives every pad the kit's
+recommended exit length of 7 um (rule Pad.fR) with the die unchanged. The core side
 was fixed at RTL freeze from the routed layout's cell area (647,164 um2 without
 fill and decap), which gives 51.8% at a core of 2,298.24 um. The die is then
 3,085 um square (9,517,225 um2), which holds the 25 south pads (25 x 80 um)
