@@ -68,6 +68,7 @@ set spare_load_cost  40.0
 
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin    20
+set sram_diode_reach  100.0
 set decap_cells       {sg13g2_decap_8 sg13g2_decap_4}
 set fill_cells        {sg13g2_fill_2 sg13g2_fill_1}
 

@@ -19,11 +19,11 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # The process-monitor placeholder holds no transistors, so no check sees the
 # gates of the real monitor behind its inputs. Each input that the core
 # drives gets a diode beside its pin, which protects those gates whatever
-# area the real cell presents. The SRAMs need none: their views carry the
-# gate and metal areas of every pin, which antenna repair reads.
+# area the real cell presents.
 set db     [ord::get_db]
 set block  [ord::get_db_block]
 set diode  [$db findMaster sg13g2_antennanp]
+set dbu    [$block getDbUnitsPerMicron]
 set diodes 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "aubisque_procmon"} continue
@@ -41,9 +41,38 @@ foreach inst [$block getInsts] {
 if {$diodes == 0} {
   error "route: the process-monitor placeholder has no driven input"
 }
+
+# The router's antenna check reads an SRAM input's own metal and gate from
+# the view but not the way sign-off weighs the driver, and passed a
+# 260 um Metal2 run into an address pin that sign-off found at a ratio of
+# 222. An SRAM input whose driver stands farther than the reach below gets
+# a diode beside the pin as well.
+set sram_diodes 0
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} continue
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isSpecial] || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set far 0
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} continue
+      lassign [$other getAvgXY] ok x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $sram_diode_reach * $dbu} {
+        set far 1
+      }
+    }
+    if {!$far} continue
+    set cell [odb::dbInst_create $block $diode sram_diode_$sram_diodes]
+    $cell setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    incr sram_diodes
+  }
+}
 global_connect
 detailed_placement
-puts "route: $diodes antenna diodes at the placeholder's inputs"
+puts "route: $diodes antenna diodes at the placeholder's inputs, $sram_diodes at SRAM inputs with far drivers"
 
 # ============================================================================
 # Global route
