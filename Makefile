@@ -108,11 +108,13 @@ signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # The whole level from the sources: layout, GDS, sign-off, then the checks
-# that sign-off does not make
+# that sign-off does not make. The own checks run whatever sign-off finds,
+# and the target fails if either failed.
 signoff:
 	$(MAKE) layout gds
-	$(SIGNOFF)
-	$(MAKE) own-checks check-floorplan
+	@status=0; $(SIGNOFF) || status=$$?; \
+	$(MAKE) own-checks check-floorplan || status=1; \
+	exit $$status
 
 ci: model lint signoff-function synth place place-faults equiv-placed equiv-fault early \
     check-floorplan check-floorplan-fault scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault
