@@ -525,8 +525,9 @@ The input FIFO word holds one symbol: ``{in_eob, in_sor, in_data[7:0]}`` in bits
 Each clock has its own tree from its pad. The SRAMs' hold requirement at the
 slow corner is about 1.0 ns on data, mask and address pins (0.37 ns at the fast
 corner), while a register drives a pin in about 0.35 ns. Each SRAM's clock pins
-are therefore fed from a branch of their own that arrives 0.92 ns (slow corner,
-within 0.6 to 1.0 ns) before the mean clock of its pin registers. That clears
+are therefore fed from a branch of their own that arrives 0.6 to 1.0 ns (slow
+corner) before the mean clock of its pin registers. The tree stage sets 0.7 ns
+on placement parasitics, and routing adds 0.05 to 0.25 ns. That clears
 the input hold and adds the same margin to the read path, which binds: a
 1024x32 read takes 7.41 to 7.55 ns at the slow corner, leaving about 1.2 ns of
 the 9.708 ns cycle after 0.3 ns of uncertainty and 5% derate.

@@ -43,7 +43,10 @@ set cts_cluster_size  8
 # tree aims under it at register pins, so that the spare flops and the
 # delayed SRAM pin-register leaves added later keep it.
 set cts_sink_slew     0.15
-set sram_clock_lead   0.92
+# The lead is set on the tree's placement parasitics, and grows by 0.05 to
+# 0.25 ns once the wires are routed, so it aims below the specification's
+# 0.6 to 1.0 ns window's middle.
+set sram_clock_lead   0.7
 set sram_clock_buffer sg13g2_buf_4
 set sram_branch_step  700.0
 set sram_branch_cell  sg13g2_buf_16
