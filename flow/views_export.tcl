@@ -49,8 +49,32 @@ write_abstract_lef $views_dir/aubisque.lef
 # scale every capacitance, ground and coupling, by 1.12 and 0.88 in the
 # values themselves, so that each file keeps a 1 PF unit and readers that
 # ignore *C_UNIT still see the corner. Resistance is left nominal.
+#
+# Each signal port's net runs from its pad cell's pin across the 7 um exit
+# gap to its bond pad on a Metal5 strip of special wiring, which the
+# extractor does not follow, so it finds those nets open. The faults are
+# kept only if every open net is a signal port's, and no other fault is
+# reported.
 define_process_corner -ext_model_index 0 nom
-extract_parasitics -ext_model_file $::env(RC_RULES)
+with_output_to_variable messages {
+  extract_parasitics -ext_model_file $::env(RC_RULES) -allow_connection_faults
+}
+puts -nonewline $messages
+set ports [lmap bterm [[ord::get_db_block] getBTerms] {
+  expr {[[$bterm getNet] getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
+}]
+set open_nets [regexp -all -inline {Net (\S+) is open} $messages]
+foreach {line net} $open_nets {
+  if {$net ni $ports} {
+    error "views: the extraction finds $net open, which is no port's net"
+  }
+}
+foreach line [split $messages \n] {
+  if {[regexp {^\[(WARNING|ERROR) RCX-(\d+)\]} $line -> kind code] && $code ne "0570" && $code ne "0577"} {
+    error "views: the extraction reports '$line'"
+  }
+}
+puts "views: [expr {[llength $open_nets] / 2}] signal port nets open across their bond pad gaps, no other fault"
 write_spef $views_dir/aubisque_nom.spef
 
 proc scale_spef {source target factor} {
