@@ -222,7 +222,7 @@ proc clock_chain {inst} {
 # where the pad's branch would cost hold buffers on most SRAM pins.
 set step_delay     0.15
 set tap_share      0.5
-set lead_tolerance 0.04
+set lead_tolerance 0.05
 set late_reach     0.25
 
 # Net that a branch hangs on for a tap: a buffer beside the tree's driver,
