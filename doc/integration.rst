@@ -40,25 +40,23 @@ interface document, section 1.
 3. Power
 ========
 
-The figures below come from the recorded whole sign-off run on the layout of
-commit ``e3baeb0`` (``runs/signoff_full.rst``, with its figures in
-``runs/signoff.csv``). They are given here once and are to be refreshed after
-the next recorded run.
+The figures below come from the recorded sign-off of release 1.0
+(``runs/signoff_release.rst``, with its figures in ``runs/signoff.csv``). Power
+is taken on the bench's workload run, which codes at the full rate, with the
+SRAMs' Liberty power. The drop is static, with each rail fed at its five pads.
 
-======================================  =================  ============================
-Figure                                  Value              Limit
-======================================  =================  ============================
-Power on the workload                   121.6 mW           130 mW planned at full load
-Static IR drop, worst rail, at the      0.86% (10.3 mV)    1.6% (19 mV)
-workload's power
-Static IR drop scaled to 1.25 times     1.08% (12.9 mV)    2% (24 mV)
-full load
-======================================  =================  ============================
+======  ==========================  ======================  ======================
+Rail    Drop at the workload        Drop at 1.25 times      Limit at 1.25 times
+                                    the workload
+======  ==========================  ======================  ======================
+VDD     0.99% (11.9 mV)             1.24% (14.9 mV)         2% (24 mV)
+VSS     0.99% (11.9 mV)             1.24% (14.9 mV)         2% (24 mV)
+======  ==========================  ======================  ======================
 
-The specification allows a static drop of 2% at 1.25 times full-load power,
-which is 1.6% at the workload's power on each rail. The second IR row is the
-first scaled by 1.25, because a static drop grows with the current. It was not
-run as a separate analysis.
+Power on the workload is 125.4 mW, against 130 mW planned at full load. The
+drop at 1.25 times the workload is the measured drop scaled by 1.25, since a
+static drop grows with the current; it was not run as an analysis of its own.
+The process-monitor placeholder's power is its Liberty estimate.
 
 4. Clocks and resets
 ====================
@@ -126,11 +124,11 @@ in shift. The resets then come straight from their pads, and the ports stay
 closed (``in_ready`` and ``out_valid`` low).
 
 ======================  ==================================================
-Item                    Layout of commit ``e3baeb0``
+Item                    Release 1.0
 ======================  ==================================================
-Scan flops per chain    721, 722, 722, 723, 727, 722, 723, 732
+Scan flops per chain    721, 722, 723, 724, 721, 724, 725, 732
 Lockup latches          9
-Spare flops             104, outside the chains
+Spare flops             106, outside the chains
 ======================  ==================================================
 
 6.2 Memory BIST
@@ -227,13 +225,12 @@ above.
 8. Open items
 =============
 
-The list below holds the items that are open at the layout of commit
-``e3baeb0``. The integrator completes it.
+The items below are open at release 1.0.
 
-- The ``enable`` diode is placed by the current routing script. The layout of
-  commit ``e3baeb0`` predates it and holds no diode at ``enable``.
-- The process monitor's power is the placeholder's estimate until the real
-  cell lands.
-- The figures of section 3 are to be refreshed from the next recorded
-  sign-off run.
-- Further items: to be completed by the integrator.
+- The process monitor's power, timing and abstract are the placeholder's
+  until the real cell lands under the same name.
+- The worst hold slack is +75 ps, under the 100 ps aimed at, at SRAM pins at
+  the fast corner (``runs/hold_margins.rst``).
+- Four surviving mutants in all modules and five in control logic have no test
+  that the pins can show within the specification; their proofs are recorded
+  in ``runs/mutants.rst``, and only one is proved equivalent.

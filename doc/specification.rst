@@ -614,6 +614,33 @@ and the south row, where five of the seven loop macros face it. Context and
 address logic sit in the upper band beside the input FIFO, and the coder and
 packer in the east beside the output FIFO.
 
+16.3 Cell count
+---------------
+
+The plan estimated about 29,000 cells from synthesis and 31,000 to 33,000
+placed instances. Synthesis gives 23,488 cells with the pads. The routed chip
+holds 32,986 standard cells without fill and decap, 27,660 of them at
+placement. The table gives them by class on the routed database, as counted by
+``scripts/cell_classes.py``.
+
+==========================================  ======
+Class                                       Cells
+==========================================  ======
+Logic                                       16,927
+Flops (scan flops)                          5,792
+Repair buffers                              3,079
+Hold buffers                                2,239
+Clock tree, SRAM branches included          1,903
+Tie cells                                   1,053
+Scan-enable tree                            1,014
+Spare cells (106 clusters of six)           636
+Antenna diodes                              326
+Lockup latches and their reset ties         17
+==========================================  ======
+
+Four fifths of the hold buffers sit at SRAM inputs, whose hold the clock lead
+clears only in part (section 15).
+
 17. Power
 =========
 

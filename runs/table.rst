@@ -15,16 +15,23 @@ the markers that sign-off counts. "n/r" marks a figure that the run did not
 measure. Area is the standard-cell area without pads, fill and decap, and
 instances count the standard cells without fill and decap.
 
-=======================  ==========  ===========  ========  ========  ========  =======  =====  ==========  =========
-Run                      Stage       Commit       WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC    Area (um2)  Instances
-=======================  ==========  ===========  ========  ========  ========  =======  =====  ==========  =========
-place_models5            placement   45559a9      +1.228    0.000     n/r       n/r      n/r    570,331     28,543
-place_models4            placement   45559a9      +1.271    0.000     n/r       n/r      n/r    499,604     25,055
-signoff_timing_first     routed      0b145b0      +1.529    0.000     +0.082    7        n/r    n/r         n/r
-signoff_timing_first (3) routed      5c4591f      +1.509    0.000     +0.016    n/r      n/r    n/r         n/r
-signoff_full_first       GDS         f7b60c3      +1.740    0.000     +0.048    n/r      0      665,940     n/r
-signoff_full             GDS         e3baeb0      +1.428    0.000     +0.069    n/r      0      647,164     36,460
-=======================  ==========  ===========  ========  ========  ========  =======  =====  ==========  =========
+==========================  ==========  ============  =========  =========  =========  ========  =====  ==========  =========
+Run                         Stage       Commit        WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area (um2)  Instances
+==========================  ==========  ============  =========  =========  =========  ========  =====  ==========  =========
+place_models5               placement   45559a9       +1.228     0.000      n/r        n/r       n/r    570,331     28,543
+place_models4               placement   45559a9       +1.271     0.000      n/r        n/r       n/r    499,604     25,055
+signoff_timing_first        routed      0b145b0       +1.529     0.000      +0.082     7         n/r    n/r         n/r
+signoff_timing_first (3)    routed      5c4591f       +1.509     0.000      +0.016     n/r       n/r    n/r         n/r
+signoff_full_first          GDS         f7b60c3       +1.740     0.000      +0.048     n/r       0      665,940     n/r
+signoff_full                GDS         e3baeb0       +1.428     0.000      +0.069     n/r       0      647,164     36,460
+layout_trials l3            routed      uncommitted   +1.168     0.000      +0.047     n/r       n/r    n/r         31,988
+layout_trials l5            GDS         uncommitted   +1.167     0.000      +0.072     n/r       0      n/r         31,550
+layout_trials l6            routed      uncommitted   +1.274     0.000      +0.057     n/r       n/r    n/r         31,768
+layout_trials l7            routed      uncommitted   +1.583     0.000      +0.089     n/r       n/r    n/r         31,994
+layout_trials l8            routed      844b470       +1.282     0.000      +0.071     n/r       n/r    n/r         32,101
+make signoff r2             GDS         2b62ca7       +1.487     0.000      +0.062     n/r       0      631,160     n/r
+signoff_release             GDS         6bc5788       +1.462     0.000      +0.075     n/r       0      637,770     32,986
+==========================  ==========  ============  =========  =========  =========  ========  =====  ==========  =========
 
 Records:
 
@@ -36,4 +43,17 @@ Records:
 - ``signoff_timing_first.rst``: parasitics, port budgets and ideal clocks.
 - ``gds_drc_trial.rst``: merged GDS, fill and the trial DRC.
 - ``signoff_full.rst``: the whole sign-off, first with two misses, then PASS.
-- ``mutants.rst``: surviving mutants and the tests added for them.
+- ``mutants.rst``: surviving mutants, the tests added for them and their
+  proofs.
+- ``layout_trials.rst``: SRAM clock branches on the register tree, spare flops
+  before the tree, and the cell count (trials l1 to l12; "uncommitted" marks
+  a trial built from scripts between commits).
+- ``drc_antenna_pads.rst``: the kit's extra DRC rules, the strict antenna deck,
+  the bond pads' exit metal and the placeholder's diode.
+- ``cell_budget.rst``: standard cells by class, placed and routed.
+- ``hold_margins.rst``: the worst hold endpoints of each mode, port skew and
+  clock insertion.
+- ``testability.rst``: SCOAP measures of the final netlist in test mode.
+- ``views.rst``: the hand-off views and their read-back.
+- ``signoff_release.rst``: the recorded and the release sign-off of release
+  1.0.

@@ -78,14 +78,14 @@ def main():
         ranked = sorted(worst.values())[:args.count]
         lines.append(f"Mode ``{mode}``, the {len(ranked)} worst hold endpoints over the three corners:")
         lines.append("")
-        rule = "========  ======  ============  ==========================================================  " \
+        rule = "========  ======  ==============  ==========================================================  " \
                "==========================================================  ========  ========"
         lines.append(rule)
-        lines.append(f"{'Slack':8s}  {'Corner':6s}  {'Class':12s}  {'Launch':58s}  {'Capture pin':58s}  "
+        lines.append(f"{'Slack':8s}  {'Corner':6s}  {'Class':14s}  {'Launch':58s}  {'Capture pin':58s}  "
                      f"{'From':8s}  {'To':8s}")
         lines.append(rule)
         for slack, corner, start, pin, launch, capture, kind in ranked:
-            lines.append(f"{slack:+8.3f}  {corner:6s}  {kind:12s}  {start[:58]:58s}  {pin[:58]:58s}  "
+            lines.append(f"{slack:+8.3f}  {corner:6s}  {kind:14s}  {start[:58]:58s}  {pin[:58]:58s}  "
                          f"{launch:8s}  {capture:8s}")
         lines.append(rule)
         lines.append("")
