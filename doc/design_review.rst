@@ -73,7 +73,7 @@ S4     medium    ``rst_core_n`` resets the core at once while         The ports 
 3. Status
 =========
 
-The table gives where each finding stands on the routed chip at RTL freeze.
+The table gives where each finding stands on the routed chip of release 1.0.
 A finding is closed when its covering test or run has passed.
 
 =====  ======  ======================================================================
@@ -83,7 +83,7 @@ R1     closed  ``test=symbols`` passes, on RTL and in gate-level simulation
 R2     closed  ``test=backpressure`` passes
 R3     closed  model const63 case (2,131 bytes) and ``test=symbols`` const_run case pass
 R4     closed  sign-off slack: hold met in every mode at slow and fast; SRAM clocks
-               lead their pin registers by 0.74 to 0.88 ns at slow
+               lead their pin registers by 0.68 to 0.92 ns at slow
 R5     closed  sign-off drc with density; the floorplan check
 R6     closed  floorplan check and sign-off macros check pass
 R7     closed  ``test=workload`` gives 17.115 qualities/us; ``test=blocks`` passes
@@ -92,7 +92,7 @@ R9     closed  ``test=reset_core`` passes; sign-off crossings pass
 R10    closed  ``test=mbist`` passes on RTL and on the final netlist; the planted
                write-enable fault of the model SRAMs is caught (sign-off faults)
 R11    closed  ``test=symbols`` run_then_far case passes
-R12    closed  ``make check-spares``: worst flop 132.8 um from a cluster
+R12    closed  ``make check-spares``: worst flop 125.2 um from a cluster
 R13    closed  sign-off hold on the interface inputs at slow and fast; clk_if reaches
                the port registers in under 1.8 ns at slow
 R14    closed  floorplan check: 77 pads on their sides

@@ -156,7 +156,22 @@ by hand, with the LEF removed and the scan description emptied, ended with
 ``FAULT view ... aubisque.lef is missing`` and ``... aubisque_scan.txt is
 empty`` and a failing exit.
 
-5. Not checked
+5. Release 1.0
+==============
+
+``make views`` on the release layout (``signoff_release.rst``) passed all 22
+read-backs (``views: 22 read-backs, 16 views, PASS``). Its bond pads stand 7 um
+off their pad cells, joined by a Metal5 strip of special wiring that the
+extractor does not follow, so the extraction finds the 61 signal and clock
+port nets open (RCX-0570). The export keeps the extraction only if every open
+net is a port's net and no other fault is reported; the release run printed
+``views: 61 signal port nets open across their bond pad gaps, no other
+fault``. The SPEF therefore leaves out the few micrometres of each port net
+between the pad cell and its bond pad. That guard was not seen to fail on a
+planted fault. The GDS read-back found 649 cells, the nine SRAMs, 77 pad
+cells, 77 bond pads, the placeholder and the seal ring.
+
+6. Not checked
 ==============
 
 The LVS netlist was linked, not compared with the GDS, and the simulation
