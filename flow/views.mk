@@ -165,7 +165,9 @@ views-readback:
 
 # ---- failure demonstration -----------------------------------------------------
 
-# A copy of the built views whose maximum-corner SPEF is cut off halfway
+# A copy of the built views whose maximum-corner SPEF is cut off halfway,
+# and a copy of the layout with one core net's wiring removed, which the
+# extraction must refuse
 views-fault:
 	@[ -s $(VIEWS_DIR)/aubisque_max.spef ] || { echo "views-fault: build the views first"; exit 1; }
 	rm -rf $(VIEWS_FAULT_DIR)
@@ -175,3 +177,10 @@ views-fault:
 	head -c $$(( $$(stat -c %s $(VIEWS_DIR)/aubisque_max.spef) / 2 )) $(VIEWS_DIR)/aubisque_max.spef \
 	    > $(VIEWS_FAULT_DIR)/aubisque_max.spef
 	@$(call expect_failure,views-spef-cut,$(VIEWS_MAKE) views-readback VIEWS_DIR=$(VIEWS_FAULT_DIR),FAULT spef_max)
+	@mkdir -p $(VIEWS_FAULT_DIR)/layout $(VIEWS_FAULT_DIR)/export/work
+	@FAULT_IN=$(LAYOUT_DIR)/final.odb FAULT_OUT=$(VIEWS_FAULT_DIR)/layout/final.odb \
+	    $(PNR) -exit scripts/plant_open_net.tcl > $(VIEWS_FAULT_DIR)/layout/plant.log 2>&1 \
+	    || { tail -n 5 $(VIEWS_FAULT_DIR)/layout/plant.log; exit 1; }
+	@$(call expect_failure,views-net-open,env $(VIEWS_PNR_ENV) LAYOUT_DIR=$(VIEWS_FAULT_DIR)/layout \
+	    VIEWS_DIR=$(VIEWS_FAULT_DIR)/export WORK_DIR=$(VIEWS_FAULT_DIR)/export/work RC_RULES=$(VIEWS_RC_RULES) \
+	    SDC_DIR=constraints $(PNR) -exit flow/views_export.tcl,which is no port)

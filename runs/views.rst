@@ -167,8 +167,12 @@ port nets open (RCX-0570). The export keeps the extraction only if every open
 net is a port's net and no other fault is reported; the release run printed
 ``views: 61 signal port nets open across their bond pad gaps, no other
 fault``. The SPEF therefore leaves out the few micrometres of each port net
-between the pad cell and its bond pad. That guard was not seen to fail on a
-planted fault. The GDS read-back found 649 cells, the nine SRAMs, 77 pad
+between the pad cell and its bond pad. ``make views-fault`` now also removes
+the wiring of one core net in a copy of the layout, and the export refuses
+it::
+
+    views-net-open: failed, as it must: Error: views_export.tcl, 71 views: the
+    extraction finds _00001_ open, which is no port's net The GDS read-back found 649 cells, the nine SRAMs, 77 pad
 cells, 77 bond pads, the placeholder and the seal ring.
 
 6. Not checked
