@@ -1,15 +1,15 @@
 name,figure,value
 aubisque,bench_qualities_per_us,17.115
-aubisque,cell_area_um2,647164
+aubisque,cell_area_um2,637767
 aubisque,core_area_um2,5.28191e+06
 aubisque,die_area_um2,9.51722e+06
-aubisque,excepted_endpoints,7354
-aubisque,exceptions,23
-aubisque,hold_slack_ns,0.06936
+aubisque,excepted_endpoints,7497
+aubisque,exceptions,24
+aubisque,hold_slack_ns,0.074626
 aubisque,max_delays_ns,9.708
 aubisque,period_ns,9.708
-aubisque,power_mw,121.597
-aubisque,setup_slack_ns,1.42757
+aubisque,power_mw,125.409
+aubisque,setup_slack_ns,1.4618
 aubisque,synth_cells,23488
-aubisque,timed_endpoints,47054
-aubisque,wire_length_um,2.58083e+06
+aubisque,timed_endpoints,47053
+aubisque,wire_length_um,2.92295e+06
