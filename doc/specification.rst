@@ -496,8 +496,9 @@ Testability Measures* (slides "SCOAP Measures", "Sequential Measures" and
 set by shifting and their inputs are seen by shifting out, and an SRAM pin
 counts as seen or set through a BIST write and read. A net that no chain, pin
 or BIST pass observes fails the check. The exceptions are named in the
-check: the port inputs that ``test_mode`` closes, the ``pwdata`` bits that no
-register uses and the functional inputs of the reset multiplexers.
+check: the port inputs that ``test_mode`` closes and the ``pwdata`` bits that no
+register uses. Nets that feed only spare cells, which the measures leave out,
+are not judged.
 
 14. Memories
 ============

@@ -101,3 +101,20 @@ fail. The measures are SCOAP estimates, not fault coverage: no pattern was
 generated and no fault was simulated. The targets were run through a make file
 that includes the Makefile and ``scripts/testability.mk``, since the Makefile
 does not include it yet.
+
+Release 1.0
+===========
+
+On the release layout (``signoff_release.rst``) the waiver of the reset
+multiplexers' functional inputs no longer matched an unobservable net, and a
+waiver that matches nothing fails the check, so it was removed. Three clock
+nets of the tree's spare-flop leaves then read as unobservable, because the
+spare flops became sinks of the clock tree and the measures leave spare cells
+out. The script now skips nets that feed only spare cells, through buffers
+and inverters at most. The run then passed::
+
+    testability: 32424 cells, 32700 nets, 8 chains, 3396 SRAM pins
+    testability: PASS
+
+The worst finite CO is 14,473, in the mixer, under the bound of 20,000.
+``make testability-fault`` failed on all four planted faults, as it must.

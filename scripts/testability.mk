@@ -13,12 +13,11 @@ TESTABILITY_REPORT  ?= $(TESTABILITY_DIR)/report.txt
 TESTABILITY_CO_MAX  ?= 20000
 
 # Nets that test_mode = 1 leaves unobservable by design: the port inputs
-# gated off while the ports are closed, the pwdata bits that no register
-# takes, and the functional inputs of the reset multiplexers
+# gated off while the ports are closed, and the pwdata bits that no register
+# takes
 TESTABILITY_WAIVE    = in_valid=test-mode-gate in_sor=test-mode-gate in_eob=test-mode-gate \
                        out_ready=test-mode-gate \
-                       $(foreach bit,1 2 3 4 5 6 7,pwdata[$(bit)]=unused) \
-                       u_core.u_test.*mux.u_mux/A0=functional-reset
+                       $(foreach bit,1 2 3 4 5 6 7,pwdata[$(bit)]=unused)
 
 TESTABILITY_LIBS     = --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        --pads $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \

@@ -1096,8 +1096,35 @@ def main():
                                                          instance.cell.directions.values()):
                 unloaded_ties.add(net)
 
+    # Nets that feed only spare cells, through buffers and inverters at most:
+    # the clock leaves that the tree builds for the spare flops. The spares
+    # are left out of the measures, so such nets look unobservable.
+    spare_loaded = {net for instance in design.spares for pin, net in instance.pins.items()
+                    if instance.cell.directions.get(pin) == "input"}
+    spare_only = {net for net in spare_loaded if not design.loads.get(net)}
+    grown = True
+    while grown:
+        grown = False
+        for net in design.nets - spare_only:
+            loads = design.loads.get(net, [])
+            if not loads:
+                continue
+            outputs = []
+            for instance, _ in loads:
+                driven = [other for pin, other in instance.pins.items()
+                          if instance.cell.directions.get(pin) == "output"]
+                if single_input(instance) is None or len(driven) != 1:
+                    break
+                outputs.extend(driven)
+            else:
+                if all(other in spare_only for other in outputs):
+                    spare_only.add(net)
+                    grown = True
+
     for net in sorted(design.nets):
         if net in design.ports or net.startswith("@const") or net in waived or net in unloaded_ties:
+            continue
+        if net in spare_only and measures.co.get(net, NEVER)[0] == INF:
             continue
         seen = measures.co.get(net, NEVER)[0]
         if net not in design.drivers:
