@@ -116,5 +116,5 @@ and inverters at most. The run then passed::
     testability: 32424 cells, 32700 nets, 8 chains, 3396 SRAM pins
     testability: PASS
 
-The worst finite CO is 14,473, in the mixer, under the bound of 20,000.
+The worst finite CO is 14,473 (net ``_06207_``), under the bound of 20,000.
 ``make testability-fault`` failed on all four planted faults, as it must.
