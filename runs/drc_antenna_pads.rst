@@ -21,8 +21,8 @@ extra rules, ``aubisque_extra.toml``    ``e3baeb0``            0 markers in the 
 main deck, ``--only drc,lvs``           trial with exit metal  0 markers, no Pad.fR marker, LVS passes
 strict antenna deck                     ``e3baeb0``            0 nets over 200, 2,017 s
 strict antenna deck                     trial, no SRAM diodes  0 nets over 200, 1,778 s
-extra rules, ``aubisque_extra.toml``    final                  see section 5
-strict antenna deck                     final                  see section 5
+extra rules, ``aubisque_extra.toml``    release 1.0            0 markers in every deck, no Pad.fR, 3,172 s
+strict antenna deck                     release 1.0            0 nets over 200, 1,941 s
 ======================================  =====================  =================================================
 
 2. Extra rules
@@ -51,8 +51,10 @@ every gate that an SRAM output drives, on the belief that the SRAM views carry
 no antenna figures. They do: every SRAM pin has ``ANTENNAGATEAREA``,
 ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAMAXAREACAR``, which antenna repair
 reads. The blanket diodes were removed, and the strict deck on the trial
-layout without them found no net over 200. The one diode left protects the
-process-monitor placeholder's input (section 6).
+layout without them found no net over 200. Sign-off's own antenna check,
+which weighs a net's driver otherwise than the router's, then found one SRAM
+address pin at 222, so a diode now stands beside each SRAM input whose driver
+is more than 100 um away, and one beside the placeholder's input (section 6).
 
 4. Pad.fR
 =========
@@ -73,11 +75,15 @@ fills the 7 um gap across the bond pad's width on Metal2 to TopMetal2. The die
 and the pad cells did not move. The trial layout with the exit metal showed no
 Pad.fR marker and passed DRC and LVS (``--only drc,lvs``, 1,170 s).
 
-5. Final layout
-===============
+5. Release layout
+=================
 
-The final figures are given in the release record, ``signoff_release.rst``,
-which names the run that made them.
+On the release GDS the extra rules found no marker in any deck and no Pad.fR
+marker, and the strict antenna deck found no net over a ratio of 200
+(``signoff_release.rst``, section 6). The release layout places 319 diodes
+beside SRAM inputs whose driver stands more than 100 um away, after
+sign-off's antenna check found one such address pin at a ratio of 222 on the
+first clean build (``signoff_release.rst``, section 2).
 
 6. Process-monitor placeholder
 ==============================
