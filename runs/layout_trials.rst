@@ -54,6 +54,12 @@ l7     l6 with a routed hold repair to 0.15 ns                +1.583    +0.089  
 l8     lead 0.92 ns, routed repair below 0.08 ns,             +1.282    +0.071    32,101  1,478    slack, electrical and clocks pass
        ``-case_ports`` in every repair
 l9     supply nets' pins on their bond pads                   +1.487    +0.062    n/r     n/r      grid passes again (section 4)
+l10    diodes beside SRAM inputs with drivers over 100 um     n/r       n/r       32,695  1,681    sign-off antenna passes (one net was at
+       away                                                                                        222 on the first clean build)
+l11    lead 0.8 ns at the tree stage                          n/r       n/r       n/r     n/r      routed leads 0.86 to 1.05 ns, clock report
+                                                                                                   fails on seven SRAM clock pins
+l12    lead 0.7 ns at the tree stage                          +1.462    +0.075    n/r     n/r      routed leads 0.68 to 0.92 ns; slack,
+                                                                                                   electrical, clocks, antenna pass
 =====  =====================================================  ========  ========  ======  =======  ==========================================
 
 The hold buffer count moves by several hundred between runs that differ in a
@@ -81,5 +87,6 @@ taken from several runs, not from one.
 5. Unchecked
 ============
 
-Only the final layout had the whole sign-off. The trials were judged on slack,
-electrical and clock checks, and l5 on DRC and LVS as well.
+Only the clean builds had the whole sign-off (``signoff_release.rst``). The
+trials were judged on slack, electrical and clock checks, l5 on DRC and LVS as
+well, l9 on the grid, l10 on antennas and l11 and l12 on the clock report.
