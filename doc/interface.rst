@@ -13,38 +13,38 @@ Aubisque has 61 signal pads and 16 supply pads. All signal pads are 3.3 V
 I/O cells of the kit with the core at 1.2 V. The table lists the signal ports
 by side.
 
-================  =====  =====  ============  =============================================
-Port              Dir    Side   Clock         Function
-================  =====  =====  ============  =============================================
-``in_data[7:0]``  in     west   ``clk_if``    raw Phred quality; scan-in of chains 0 to 7
-``in_sor``        in     west   ``clk_if``    first quality of a read
-``in_eob``        in     west   ``clk_if``    last quality of a block
-``in_valid``      in     west   ``clk_if``    input transfer request
-``in_ready``      out    west   ``clk_if``    input transfer accepted
-``out_data[7:0]`` out    east   ``clk_if``    coded byte; scan-out of chains 0 to 7
-``out_last``      out    east   ``clk_if``    last byte of a block
-``out_valid``     out    east   ``clk_if``    output byte valid
-``out_ready``     in     east   ``clk_if``    host takes the byte
-``paddr[5:0]``    in     north  ``pclk``      APB address
-``psel``          in     north  ``pclk``      APB select
-``penable``       in     north  ``pclk``      APB enable
-``pwrite``        in     north  ``pclk``      APB write
-``pwdata[7:0]``   in     north  ``pclk``      APB write data
-``pready``        out    north  ``pclk``      APB ready
-``pslverr``       out    north  ``pclk``      APB error
-``prdata[7:0]``   out    south  ``pclk``      APB read data
-``clk_core``      in     south               core clock, 103 MHz
-``clk_if``        in     south               interface clock, 50 MHz
-``pclk``          in     south               APB clock, 25 MHz
-``rst_core_n``    in     south  async         core reset, active low
-``rst_if_n``      in     south  async         interface reset, active low
-``presetn``       in     south  async         APB reset, active low
-``test_mode``     in     south  static        scan mode select
-``scan_en``       in     south  static/shift  scan shift enable
-``mbist_en``      in     south  static        memory BIST start
-``mbist_done``    out    south  ``clk_core``  BIST finished
-``mbist_fail``    out    south  ``clk_core``  BIST found a fault
-================  =====  =====  ============  =============================================
+==================  =====  =====  ============  =============================================
+Port                Dir    Side   Clock         Function
+==================  =====  =====  ============  =============================================
+``in_data[7:0]``    in     west   ``clk_if``    raw Phred quality; scan-in of chains 0 to 7
+``in_sor``          in     west   ``clk_if``    first quality of a read
+``in_eob``          in     west   ``clk_if``    last quality of a block
+``in_valid``        in     west   ``clk_if``    input transfer request
+``in_ready``        out    west   ``clk_if``    input transfer accepted
+``out_data[7:0]``   out    east   ``clk_if``    coded byte; scan-out of chains 0 to 7
+``out_last``        out    east   ``clk_if``    last byte of a block
+``out_valid``       out    east   ``clk_if``    output byte valid
+``out_ready``       in     east   ``clk_if``    host takes the byte
+``paddr[5:0]``      in     north  ``pclk``      APB address
+``psel``            in     north  ``pclk``      APB select
+``penable``         in     north  ``pclk``      APB enable
+``pwrite``          in     north  ``pclk``      APB write
+``pwdata[7:0]``     in     north  ``pclk``      APB write data
+``pready``          out    north  ``pclk``      APB ready
+``pslverr``         out    north  ``pclk``      APB error
+``prdata[7:0]``     out    south  ``pclk``      APB read data
+``clk_core``        in     south                core clock, 103 MHz
+``clk_if``          in     south                interface clock, 50 MHz
+``pclk``            in     south                APB clock, 25 MHz
+``rst_core_n``      in     south  async         core reset, active low
+``rst_if_n``        in     south  async         interface reset, active low
+``presetn``         in     south  async         APB reset, active low
+``test_mode``       in     south  static        scan mode select
+``scan_en``         in     south  static/shift  scan shift enable
+``mbist_en``        in     south  static        memory BIST start
+``mbist_done``      out    south  ``clk_core``  BIST finished
+``mbist_fail``      out    south  ``clk_core``  BIST found a fault
+==================  =====  =====  ============  =============================================
 
 The supply pads are five VDD and five VSS for the core and three IOVDD and three
 IOVSS for the I/O ring. West and east each hold one of every kind, north one VDD
@@ -56,16 +56,16 @@ and one VSS, and south two VDD, two VSS, one IOVDD and one IOVSS.
 The interface and APB ports are system-synchronous, timed against the clock
 pads. The budgets below are the specification's.
 
-==================================================  =========  ========  ========
-Ports                                               Clock      Min (ns)  Max (ns)
-==================================================  =========  ========  ========
-``in_*``, ``out_ready`` inputs valid after the edge  ``clk_if`` 2.0       9.0
-``in_ready``, ``out_*`` clock-to-out into 10 pF      ``clk_if`` 0.0       12.0
-APB inputs valid after the edge                      ``pclk``   0.0       18.0
-``prdata``, ``pready``, ``pslverr`` clock-to-out     ``pclk``   0.0       20.0
-``in_data`` scan-in, ``scan_en`` (shift)             all, 50 ns 2.0       9.0
-``out_data`` scan-out clock-to-out (shift)           all, 50 ns 0.0       12.0
-==================================================  =========  ========  ========
+===================================================  ==========  ========  ========
+Ports                                                Clock       Min (ns)  Max (ns)
+===================================================  ==========  ========  ========
+``in_*``, ``out_ready`` inputs valid after the edge  ``clk_if``  2.0       9.0
+``in_ready``, ``out_*`` clock-to-out into 10 pF      ``clk_if``  0.0       12.0
+APB inputs valid after the edge                      ``pclk``    0.0       18.0
+``prdata``, ``pready``, ``pslverr`` clock-to-out     ``pclk``    0.0       20.0
+``in_data`` scan-in, ``scan_en`` (shift)             all, 50 ns  2.0       9.0
+``out_data`` scan-out clock-to-out (shift)           all, 50 ns  0.0       12.0
+===================================================  ==========  ========  ========
 
 3. Protocols
 ============
@@ -135,7 +135,7 @@ of 3.4.
 Address  Name               Access  Reset    Contents
 =======  =================  ======  =======  ===================================================
 0x00     ``ID``             RO      0x51     design identifier
-0x01     ``CONFIG``         RO      0x05     bits 3:0 number of models (``MODELS``)
+0x01     ``CONFIG``         RO      0x15     bits 7:4 revision (4.1), bits 3:0 number of models (``MODELS``)
 0x02     ``CTRL``           RW      0x00     bit 0 process-monitor enable
 0x03     ``STATUS``         RW1C    0x00     bit 0 ``clamp``, bit 1 ``mbist_done``,
                                              bit 2 ``mbist_fail``
@@ -151,12 +151,22 @@ Memories are numbered 0 ``u_fifo_in``, 1 to 5 ``u_model0`` to ``u_model4``, 6
 ``u_weight0``, 7 ``u_weight1`` and 8 ``u_fifo_out``. With four models, bit 5 of
 ``MBIST_RESULT0`` reads 0.
 
-``STATUS.clamp`` is set when the mirrored ``CLAMP_COUNT`` rises between two
-snapshots, and is cleared by writing 1 to bit 0. Neither a core reset, which
-returns the count to 0, nor ``presetn``, after which the mirror reloads, sets
-it. Clamps that happen while ``presetn`` is asserted, or before the first
-snapshot after its release, are counted but not flagged, and once
-``CLAMP_COUNT`` has saturated further clamps no longer set it. Bits 1 and 2 mirror the BIST pins. The process
+``STATUS.clamp`` is set by every clamp event that the core takes after the
+first snapshot that follows the release of ``presetn``, including every event
+after ``CLAMP_COUNT`` has saturated at 255, and is cleared by writing 1 to bit
+0. The core notes in a clamp-seen bit whether it took a clamp event between
+two snapshots; the bit travels with the snapshot, and the flag is set when the
+snapshot that carries it is loaded into the mirror, within the latency of 3.4.
+A clamp event in the ``clk_core`` cycle in which a snapshot is taken belongs to
+the next snapshot. Neither a core reset, which returns ``CLAMP_COUNT`` to 0,
+nor ``presetn``, after which the mirror reloads, sets the flag; a clamp event
+taken before a core reset still sets it once the snapshot that follows the
+event is mirrored. Clamps that happen while ``presetn`` is asserted, or before
+the first snapshot after its release, are counted in ``CLAMP_COUNT`` but not
+flagged. A set wins over a clearing write in the same ``pclk`` cycle (section
+5). Release 1.0 behaves differently (4.1).
+
+Bits 1 and 2 of ``STATUS`` mirror the BIST pins. The process
 monitor counts the rising edges of its oscillator output over windows of 1,024
 ``pclk`` cycles while ``CTRL`` bit 0 is 1, and the registers hold the count of
 the last complete window. The count is exact for oscillator outputs slower
@@ -165,6 +175,29 @@ than half the ``pclk`` rate (12.5 MHz).
 Addresses 0x0A to 0x3F are not mapped. An access there completes with
 ``pslverr`` high and ``prdata`` 0x00, and a write there changes nothing. A
 write to a read-only register is ignored and completes without error.
+
+4.1 Revisions
+-------------
+
+``CONFIG`` bits 7:4 give the revision of the design, so that a host can tell
+the releases apart. ``ID`` is 0x51 in both. The reset values of the table above
+are those of release 1.1 with five models; with four models ``CONFIG`` reads
+0x14 in release 1.1 and 0x04 in release 1.0.
+
+=======  ==========  ================================================================
+Release  ``CONFIG``  ``STATUS.clamp``
+=======  ==========  ================================================================
+1.0      0x05        set only when the mirrored ``CLAMP_COUNT`` rises between two
+                     snapshots with no core reset between them: clamps after the
+                     count has saturated at 255 are not flagged, and neither are
+                     the clamps of a snapshot interval that holds a core reset
+1.1      0x15        set by every clamp event taken after the first snapshot that
+                     follows ``presetn``, as described above
+=======  ==========  ================================================================
+
+Release 1.1 differs from release 1.0 in these two registers only. It is a
+metal-only change of the release 1.0 layout, built from spare cells (see the
+specification, section 18).
 
 5. Order of events on one resource
 ==================================
@@ -176,7 +209,8 @@ as follows.
 Requests that meet                                Outcome
 ================================================  =========================================================
 Write 1 to ``STATUS.clamp`` in the pclk cycle     The flag stays set, because the set wins.
-in which a new clamp event arrives
+in which the mirror loads a snapshot that
+carries a clamp event
 Read of ``PROCMON_LO`` in the cycle in which a    The read returns the old window's low byte, and the
 window ends                                       shadow holds the old window's high byte.
 Read of a mirror while the core changes it        The order is free. The value is one of the snapshots

@@ -110,9 +110,10 @@ both flags.
 Values above 63 cannot be coded by the six-level tree. Such a value is replaced
 by 63 when it is read from the input FIFO, before any context register sees it.
 The event increments the saturating counter ``CLAMP_COUNT`` and sets the sticky
-flag ``STATUS.clamp``, which follows changes of that count and so is not set again
-once the count has saturated at 255 (see the interface document, section 4). In what
-follows, ``q`` is the symbol after clamping, 0 to 63.
+flag ``STATUS.clamp``. From release 1.1 every event sets the flag, also once the
+count has saturated at 255, while release 1.0 sets it only when the count rises
+(the interface document, sections 4 and 4.1, and section 18). In what follows,
+``q`` is the symbol after clamping, 0 to 63.
 
 4. Contexts
 ===========
@@ -440,7 +441,8 @@ register of the input port next to its scan-in pad. A lockup latch
 inserted wherever a chain passes from one clock tree to another. The first
 stage of every synchronizer is placed directly ahead of its own second stage,
 and a chain that would end on a first stage stops the flow. The spare flops are
-left out of the chains.
+left out of the chains, and so are the two spare flops that release 1.1 puts to
+use (section 18.3).
 
 In ``test_mode`` the ``clk_if`` and core resets come straight from their pads
 through a kit multiplexer, and the two APB reset synchronizers are bypassed, so
@@ -655,3 +657,99 @@ the five VDD and five VSS pads. Signal routing uses Metal1 to Metal5. After
 routing every free site holds decap, and filler only where decap does not fit.
 Spare-cell clusters are placed from the placed flops so that every flop lies
 within 150 um (straight line, centre to centre) of one.
+
+18. Release 1.1
+===============
+
+Release 1.1 changes the clamp flag and the revision field of ``CONFIG`` (the
+interface document, sections 4 and 4.1) as a metal-only change of the routed
+release 1.0 layout. Every cell of release 1.0 keeps its master and place, the
+base layers and their fill are unchanged, and the new logic is built from the
+spare clusters (section 16.3) by new wiring on Metal1 to Metal5. The RTL and the
+testbench of release 1.1 are those of release 1.0 with a patch applied.
+
+18.1 Logic
+----------
+
+The clamp event of the core is the signal that increments ``CLAMP_COUNT`` below
+saturation: a symbol read from the input FIFO with a value above 63. Two
+registers are added on ``clk_core`` beside the status snapshot, both reset by
+the APB reset in ``clk_core``:
+
+=======================  ==================================================================
+Register                 Next state
+=======================  ==================================================================
+``clamp_seen``           the clamp event at a snapshot edge, else ``clamp_seen`` or the
+                         clamp event
+``snapshot.clamp_seen``  ``clamp_seen`` at a snapshot edge, else unchanged
+=======================  ==================================================================
+
+A snapshot edge is a ``clk_core`` edge at which the snapshot is taken. On
+``pclk`` the flag's set term becomes::
+
+    clamp_event = capture and mirror_valid and
+                  ((not snapshot.reset_seen and snapshot.clamp_count /= mirror_clamp_count)
+                   or snapshot.clamp_seen)
+
+The first term is release 1.0's, which the second contains in every reachable
+state. It is kept so that every cell of release 1.0 keeps its function. The new
+bit crosses into ``pclk`` with the rest of the snapshot, which holds still from
+the snapshot edge until the mirror has loaded it, so the crossing needs no
+synchronizer of its own. ``CONFIG`` reads ``{4'd1, MODELS}``.
+
+18.2 Cells
+----------
+
+The change takes eight gates and two flops, named by their role below. The
+flops' scan multiplexer serves as their load enable, with the snapshot edge on
+``SCE``.
+
+=========  =======  ================================================  ====================================
+Role       Cell     Inputs                                            Output
+=========  =======  ================================================  ====================================
+seen       flop     ``SCE`` snapshot edge, ``SCD`` clamp event,       ``clamp_seen``
+                    ``D`` seen-or, ``RESET_B`` APB reset
+seen-nor   NOR      ``clamp_seen``, clamp event                       not (``clamp_seen`` or event)
+seen-or    INV      seen-nor                                          ``clamp_seen`` or event
+snapshot   flop     ``SCE`` snapshot edge, ``SCD`` ``clamp_seen``,    ``snapshot.clamp_seen``
+                    ``D`` its own output, ``RESET_B`` APB reset
+carry      INV      ``snapshot.clamp_seen``                           its complement
+qualify    NAND     capture, ``mirror_valid``                         not (capture and ``mirror_valid``)
+new-event  NOR      qualify, carry                                    capture, valid and seen
+any-event  NOR      release 1.0's set term, new-event                 complement of the set term
+set        INV      any-event                                         set term of ``STATUS.clamp``
+revision   NAND     ``paddr[5:1]`` = 0 (two decodes)                  replaces the ``paddr`` = 0 decode
+                                                                      at ``prdata`` bit 4
+=========  =======  ================================================  ====================================
+
+The capture signal, the snapshot edge, the clamp event, the APB reset in
+``clk_core``, the address decodes and release 1.0's set term are existing
+nets. Each is tapped on the buffer of its tree that lies nearest to the new
+load and has room under the fanout limit of 8. The two flops come from
+clusters whose spare flop is already a sink of the ``clk_core`` tree (each
+spare flop joined the tree of its nearest flop), chosen by distance to their
+taps. The gates come from the nearest clusters that still hold a free cell of
+their kind. Every cluster keeps its unused cells tied.
+
+18.3 Test
+---------
+
+The two flops are not in the scan chains, because their scan multiplexer
+carries the load enable and a chain would need a new multiplexer. Scan
+therefore leaves the stuck-at faults on the two flops' inputs and outputs and
+on the seen-nor and seen-or gates untested, and it reaches the faults of the
+carry, new-event, any-event and set gates only for the values that the two
+flops take after reset (0). The functional tests of the clamp flag (the
+testbench's clamp cases) cover these faults instead. The revision and qualify
+gates lie between scan flops and are tested by scan.
+
+18.4 Wiring
+-----------
+
+Only the nets whose pins change are routed again. These are the new nets between
+spare cells, the tapped nets that gain a load, the two nets that lose one (the
+release 1.0 set term at the flag and the address decode at ``prdata`` bit 4),
+and the tie nets of the clusters whose cells are taken. The routing of every
+other net stays as it was, and the GDS gets new metal fill around the new
+wires. The count of rerouted nets is the change's own target in its sign-off
+configuration.
