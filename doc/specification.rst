@@ -671,6 +671,19 @@ testbench of release 1.1 are those of release 1.0 with a patch applied.
 18.1 Logic
 ----------
 
+The status path of release 1.0 is unchanged. On ``pclk`` the APB block toggles
+a request whenever the synchronized acknowledge equals it (capture), and at the
+same edge loads the mirror registers from the snapshot. On ``clk_core`` the
+snapshot is taken at the edge where the synchronized request differs from the
+acknowledge (a snapshot edge), and the acknowledge follows the request at that
+edge. The snapshot holds the counters, the BIST status, a valid bit and
+``reset_seen``, which is set when a core reset was asserted since the previous
+snapshot edge. ``mirror_valid`` is loaded from the snapshot's valid bit, so the
+first capture after ``presetn`` loads an empty snapshot and the second the
+first real one. Both halves and the handshake are reset by ``presetn``, the
+``clk_core`` half through the APB reset synchronizer in ``clk_core``, and a
+core reset leaves them alone.
+
 The clamp event of the core is the signal that increments ``CLAMP_COUNT`` below
 saturation: a symbol read from the input FIFO with a value above 63. Two
 registers are added on ``clk_core`` beside the status snapshot, both reset by
