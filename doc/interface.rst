@@ -163,8 +163,13 @@ nor ``presetn``, after which the mirror reloads, sets the flag; a clamp event
 taken before a core reset still sets it once the snapshot that follows the
 event is mirrored. Clamps that happen while ``presetn`` is asserted, or before
 the first snapshot after its release, are counted in ``CLAMP_COUNT`` but not
-flagged. A set wins over a clearing write in the same ``pclk`` cycle (section
-5). Release 1.0 behaves differently (4.1).
+flagged. The first snapshot is taken between 80 ns and 200 ns after ``presetn``
+rises, so a clamp taken less than 80 ns after the release is never flagged and
+one taken 200 ns or more after it always is. ``presetn`` clears the flag and
+drops any clamp event that has not yet been mirrored. The flag rises at a
+``pclk`` edge, and a read whose access cycle follows that edge returns it. A
+set wins over a clearing write in the same ``pclk`` cycle (section 5). Release
+1.0 behaves differently (4.1).
 
 Bits 1 and 2 of ``STATUS`` mirror the BIST pins. The process
 monitor counts the rising edges of its oscillator output over windows of 1,024
@@ -209,8 +214,7 @@ as follows.
 Requests that meet                                Outcome
 ================================================  =========================================================
 Write 1 to ``STATUS.clamp`` in the pclk cycle     The flag stays set, because the set wins.
-in which the mirror loads a snapshot that
-carries a clamp event
+in which the flag is set by a clamp event
 Read of ``PROCMON_LO`` in the cycle in which a    The read returns the old window's low byte, and the
 window ends                                       shadow holds the old window's high byte.
 Read of a mirror while the core changes it        The order is free. The value is one of the snapshots

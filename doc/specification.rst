@@ -684,8 +684,15 @@ first real one. Both halves and the handshake are reset by ``presetn``, the
 ``clk_core`` half through the APB reset synchronizer in ``clk_core``, and a
 core reset leaves them alone.
 
-The clamp event of the core is the signal that increments ``CLAMP_COUNT`` below
-saturation: a symbol read from the input FIFO with a value above 63. Two
+The clamp event of the core is a symbol read from the input FIFO with a value
+above 63: the last prefetch stage of the symbol queue and the range decode of
+the FIFO's read data. It is the gate that combines the two, ahead of the
+saturation compare of ``CLAMP_COUNT``, so it goes on after the count has
+stopped at 255. The core reset asserts at a ``clk_core`` edge through its
+synchronizer and lasts at least 200 ns, so ``reset_seen`` is set at the
+snapshot edge of any interval in which the count was cleared, and a clamp
+event taken in the cycle before the core reset asserts belongs to that
+interval. Two
 registers are added on ``clk_core`` beside the status snapshot, both reset by
 the APB reset in ``clk_core``:
 
@@ -731,17 +738,21 @@ qualify    NAND     capture, ``mirror_valid``                         not (captu
 new-event  NOR      qualify, carry                                    capture, valid and seen
 any-event  NOR      release 1.0's set term, new-event                 complement of the set term
 set        INV      any-event                                         set term of ``STATUS.clamp``
-revision   NAND     ``paddr[5:1]`` = 0 (two decodes)                  replaces the ``paddr`` = 0 decode
-                                                                      at ``prdata`` bit 4
+revision   NAND     ``paddr[5:4,1]`` = 0 and ``paddr[3:2]`` = 0,      low for ``paddr`` 0 and 1, replaces
+                    both active high                                  the ``paddr`` = 0 term at bit 4
 =========  =======  ================================================  ====================================
 
-The capture signal, the snapshot edge, the clamp event, the APB reset in
+Read data bit 4 is the NAND of active-low terms, one for each register whose
+bit 4 can be 1, and the revision gate takes the place of the term of address
+0 there, so bit 4 reads 1 at addresses 0 and 1. The capture signal,
+``mirror_valid``, the snapshot edge, the clamp event, the APB reset in
 ``clk_core``, the address decodes and release 1.0's set term are existing
 nets. Each is tapped on the buffer of its tree that lies nearest to the new
 load and has room under the fanout limit of 8. The two flops come from
 clusters whose spare flop is already a sink of the ``clk_core`` tree (each
 spare flop joined the tree of its nearest flop), chosen by distance to their
-taps. The gates come from the nearest clusters that still hold a free cell of
+taps. The clocks have no gating, and a flop is taken only where its clock pin
+traces back to the ``clk_core`` pad through buffers and inverters alone. The gates come from the nearest clusters that still hold a free cell of
 their kind. Every cluster keeps its unused cells tied.
 
 18.3 Test
@@ -749,12 +760,14 @@ their kind. Every cluster keeps its unused cells tied.
 
 The two flops are not in the scan chains, because their scan multiplexer
 carries the load enable and a chain would need a new multiplexer. Scan
-therefore leaves the stuck-at faults on the two flops' inputs and outputs and
-on the seen-nor and seen-or gates untested, and it reaches the faults of the
-carry, new-event, any-event and set gates only for the values that the two
-flops take after reset (0). The functional tests of the clamp flag (the
-testbench's clamp cases) cover these faults instead. The revision and qualify
-gates lie between scan flops and are tested by scan.
+therefore leaves untested the stuck-at faults on the two flops' pins and on the
+seen-nor and seen-or gates, and in shift and capture the two flops load from
+functional nets, so test generation must take them as sources of unknown
+values. The faults of the carry and new-event gates and the new inputs of the
+any-event gate are then untested too. The revision and qualify gates lie
+between scan flops and are tested by scan. The testbench's clamp cases check
+the logic of every new cell, but they are simulation cases, not tester
+patterns, so the release 1.1 test program has this gap.
 
 18.4 Wiring
 -----------
