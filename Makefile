@@ -42,6 +42,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include scripts/testability.mk
 include flow/views.mk
+include eco/eco.mk
 
 .PHONY: ci model lint synth synth-models4 equiv equiv-placed equiv-fault early signoff-function bench signoff clean
 
@@ -107,13 +108,17 @@ early: $(EARLY_INPUT)
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The whole level from the sources: layout, GDS, sign-off, then the checks
-# that sign-off does not make. The own checks run whatever sign-off finds,
-# and the target fails if either failed.
+# Both releases from the sources: the release 1.0 layout and GDS, the release
+# 1.1 change on it, then sign-off and the checks that sign-off does not make,
+# on each. Every step runs whatever the others find, and the target fails if
+# any failed.
 signoff:
 	$(MAKE) layout gds
+	$(MAKE) eco-sources eco-synth eco-layout eco-gds
 	@status=0; $(SIGNOFF) || status=$$?; \
 	$(MAKE) own-checks check-floorplan || status=1; \
+	$(SIGNOFF_ECO) || status=$$?; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 ci: model lint signoff-function synth place place-faults equiv-placed equiv-fault early \

@@ -1,0 +1,79 @@
+# ============================================================================
+# eco.mk : release 1.1 on the routed release 1.0 layout
+# ============================================================================
+
+ECO_DIR         = build/eco
+ECO_SOURCES     = $(ECO_DIR)/src
+ECO_LAYOUT_DIR  = $(ECO_DIR)/layout
+ECO_OWN_DIR     = build/own_checks_eco
+RELEASE_LAYOUT  = build/layout
+ECO_PATCHES     = $(sort $(wildcard eco/*.patch))
+ECO_PATCHED     = $(sort $(shell sed -n 's|^+++ b/||p' $(ECO_PATCHES)))
+ECO_DESIGN      = $(ECO_DIR)/design.json
+ECO_RTL_FILES   = $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(ECO_PATCHED)),$(ECO_SOURCES)/$(file),$(file)))
+ECO_SYNTH       = $(ECO_DIR)/synth/aubisque.v
+SIGNOFF_ECO     = signoff run signoff/aubisque_eco.toml
+
+.PHONY: eco-sources eco-synth eco-layout eco-gds eco-own-checks signoff-function-eco
+
+eco-sources: $(ECO_DESIGN)
+
+eco-synth: $(ECO_SYNTH)
+
+eco-layout: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/aubisque_final.png
+
+# ---- patched sources --------------------------------------------------------
+
+# The frozen sources stay as they are: the patches go to copies
+$(ECO_DIR)/sources.stamp: $(ECO_PATCHES) $(ECO_PATCHED)
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp --parents $(ECO_PATCHED) $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+$(ECO_DESIGN): $(ECO_DIR)/sources.stamp design.json eco/bench_runs.txt eco/eco_design.py
+	python3 eco/eco_design.py --design design.json --sources $(ECO_SOURCES) --patched $(ECO_PATCHED) \
+	    --runs eco/bench_runs.txt --out $@
+
+$(ECO_SYNTH): $(ECO_DIR)/sources.stamp $(SYNTH_INPUTS)
+	$(call synthesize,$(ECO_DIR)/synth,5,$(ECO_RTL_FILES))
+
+# ---- layout ---------------------------------------------------------------------
+
+# A metal-only change of the routed release 1.0 database. The scan chains and
+# spare places of that layout hold for this one.
+$(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v $(ECO_LAYOUT_DIR)/final_logic.v &: \
+    $(RELEASE_LAYOUT)/final.odb eco/clamp_eco.tcl $(FLOW_TIMED)
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	@echo "layout: clamp_eco"
+	cp $(RELEASE_LAYOUT)/scan_chains.txt $(RELEASE_LAYOUT)/spare_clusters.csv $(ECO_LAYOUT_DIR)/
+	@start=$$(date +%s); status=0; \
+	$(LAYOUT_ENV) FLOW_DIR=flow START_DB=$(RELEASE_LAYOUT)/final.odb ECO_DIR=$(ECO_LAYOUT_DIR) \
+	    $(PNR) -exit eco/clamp_eco.tcl > $(ECO_LAYOUT_DIR)/clamp_eco.log 2>&1 || status=$$?; \
+	echo "clamp_eco $$(( $$(date +%s) - start )) s" >> $(ECO_LAYOUT_DIR)/runtimes.txt; \
+	if [ $$status -ne 0 ]; then tail -n 40 $(ECO_LAYOUT_DIR)/clamp_eco.log; exit $$status; fi
+	@grep '^eco:' $(ECO_LAYOUT_DIR)/clamp_eco.log
+
+$(ECO_LAYOUT_DIR)/aubisque_final.png: $(ECO_LAYOUT_DIR)/final.def flow/picture.tcl flow/setup.tcl
+	$(MAKE) --no-print-directory $@ LAYOUT_DIR=$(ECO_LAYOUT_DIR)
+
+eco-gds: $(ECO_LAYOUT_DIR)/final.def
+	$(MAKE) --no-print-directory gds LAYOUT_DIR=$(ECO_LAYOUT_DIR)
+
+# ---- checks -------------------------------------------------------------------
+
+# The own checks of the release 1.0 layout, on the release 1.1 one
+ECO_CHECK_VARS = LAYOUT_DIR=$(ECO_LAYOUT_DIR) OWN_DIR=$(ECO_OWN_DIR) FINAL_DEF=$(ECO_LAYOUT_DIR)/final.def \
+                 FINAL_DB=$(ECO_LAYOUT_DIR)/final.odb SCAN_NETLIST=$(ECO_LAYOUT_DIR)/final.v \
+                 SCAN_CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.txt XCHECK_NETLIST=$(ECO_LAYOUT_DIR)/final_logic.v \
+                 SPARE_POSITIONS=$(ECO_LAYOUT_DIR)/spare_clusters.csv RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-own-checks: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
+
+# Lock, design, bench, coverage and mutants of the patched sources
+signoff-function-eco: $(ECO_DESIGN)
+	$(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants --out build/signoff/function-eco
