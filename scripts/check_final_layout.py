@@ -152,6 +152,20 @@ class Layout:
                                 "halo": tuple(int(value) for value in halo.groups()) if halo else None}
         return components
 
+    def connections(self):
+        """Net of each component pin, from the signal nets."""
+        _, statements = self.section("NETS")
+        pins = {}
+        for statement in statements:
+            match = re.match(r"-\s+(\S+)(.*)", statement, re.S)
+            if not match:
+                stop(f"unparsed net '{statement[:60]}'")
+            net, rest = unescape(match.group(1)), match.group(2)
+            head = rest.split("+", 1)[0]
+            for component, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                pins[(unescape(component), pin)] = net
+        return pins
+
     def placement_blockages(self):
         _, statements = self.section("BLOCKAGES", required=False)
         boxes = []
@@ -228,22 +242,51 @@ def check_spares(layout, library, args):
     else:
         passed(f"{len(positions)} clusters of {args.positions} as in the layout")
 
-    distances = []
-    for name, (x, y) in flops.items():
-        x, y = x / dbu, y / dbu
-        nearest = min(clusters, key=lambda cluster: math.dist((x, y), clusters[cluster]))
-        distances.append((math.dist((x, y), clusters[nearest]), name, nearest))
-    distances.sort(reverse=True)
-    worst, name, cluster = distances[0]
-    print(f"worst flop {name} at {worst:.1f} um from {cluster} at "
-          f"({clusters[cluster][0]:.1f}, {clusters[cluster][1]:.1f})")
-    over = [entry for entry in distances if entry[0] > args.limit]
-    if over:
-        fail(f"{len(over)} flops farther than {args.limit:.0f} um from a spare cluster, worst {worst:.1f} um")
-        for distance, flop, _ in over[:10]:
-            print(f"      {flop} {distance:.1f} um")
-    else:
-        passed(f"every flop within {args.limit:.0f} um of a spare cluster, worst {worst:.1f} um")
+    # A spare logic cell is unused while its inputs sit on its cluster's tie
+    # nets and its output drives nothing
+    pins = layout.connections()
+    unused = defaultdict(list)
+    used = defaultdict(list)
+    for cluster, cells in members.items():
+        for name, _ in cells:
+            master = components[name]["master"]
+            if master.startswith("sg13g2_tie"):
+                continue
+            nets = {pin: net for (component, pin), net in pins.items() if component == name}
+            inputs = [net for pin, net in nets.items() if pin not in ("Y", "Q", "CLK")]
+            if not inputs:
+                stop(f"spare cell {name} has no connected input in the NETS section")
+            if all(re.fullmatch(r"spare_\d+_tie_\w+_net", net) for net in inputs) and not {"Y", "Q"} & set(nets):
+                unused[cluster].append(name)
+            else:
+                used[cluster].append(name)
+    for cluster in sorted(used, key=lambda name: int(re.sub(r"\D", "", name))):
+        print(f"cluster {cluster} used: {' '.join(sorted(used[cluster]))}; "
+              f"unused: {' '.join(sorted(unused[cluster])) or 'none'}")
+    print(f"{sum(len(cells) for cells in used.values())} spare cells used in {len(used)} clusters, "
+          f"{sum(len(cells) for cells in unused.values())} unused")
+
+    for what, candidates in (("a spare cluster", clusters),
+                             ("a cluster with unused cells", {name: clusters[name] for name in unused})):
+        if not candidates:
+            fail(f"no {what[2:]}")
+            continue
+        distances = []
+        for name, (x, y) in flops.items():
+            x, y = x / dbu, y / dbu
+            nearest = min(candidates, key=lambda cluster: math.dist((x, y), candidates[cluster]))
+            distances.append((math.dist((x, y), candidates[nearest]), name, nearest))
+        distances.sort(reverse=True)
+        worst, name, cluster = distances[0]
+        print(f"worst flop {name} at {worst:.1f} um from {what} ({cluster} at "
+              f"{candidates[cluster][0]:.1f}, {candidates[cluster][1]:.1f})")
+        over = [entry for entry in distances if entry[0] > args.limit]
+        if over:
+            fail(f"{len(over)} flops farther than {args.limit:.0f} um from {what}, worst {worst:.1f} um")
+            for distance, flop, _ in over[:10]:
+                print(f"      {flop} {distance:.1f} um")
+        else:
+            passed(f"every flop within {args.limit:.0f} um of {what}, worst {worst:.1f} um")
 
 
 # ============================================================================
