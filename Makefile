@@ -204,12 +204,13 @@ scan-shift-fault: build/models/cells.v
 # ---- reset from X -------------------------------------------------------------
 
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+XCHECK_RTL     ?= $(RTL_FILES)
 XCHECK_DIR     ?= $(OWN_DIR)/reset_xcheck
 
 # The kit's own cell models, for their handling of unknown values
 reset-xcheck: $(XCHECK_NETLIST)
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(KIT_MODELS) $(MACRO_MODELS) $(RTL_FILES) scripts/reset_xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
+	@printf '%s\n' $(KIT_MODELS) $(MACRO_MODELS) $(XCHECK_RTL) scripts/reset_xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
 	@printf '%s\n' $(KIT_MODELS) $(MACRO_MODELS) $(XCHECK_NETLIST) scripts/reset_xcheck_tb.sv > $(XCHECK_DIR)/netlist.f
 	@$(call check_simulation,XCHECK,$(XCHECK_DIR)/rtl.log,reset_xcheck_tb,$(XCHECK_DIR)/rtl.f,)
 	@$(call check_simulation,XCHECK,$(XCHECK_DIR)/netlist.log,reset_xcheck_tb,$(XCHECK_DIR)/netlist.f,)

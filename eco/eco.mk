@@ -44,7 +44,11 @@ $(ECO_SYNTH): $(ECO_DIR)/sources.stamp $(SYNTH_INPUTS)
 # ---- layout ---------------------------------------------------------------------
 
 # A metal-only change of the routed release 1.0 database. The scan chains and
-# spare places of that layout hold for this one.
+# spare places of that layout hold for this one. The GDS and the checks run
+# in a make of their own whose layout folder is this one, and which must not
+# take the release 1.0 stages for it.
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
+
 $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v $(ECO_LAYOUT_DIR)/final_logic.v &: \
     $(RELEASE_LAYOUT)/final.odb eco/clamp_eco.tcl $(FLOW_TIMED)
 	@mkdir -p $(ECO_LAYOUT_DIR)
@@ -58,18 +62,23 @@ $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.
 	@grep '^eco:' $(ECO_LAYOUT_DIR)/clamp_eco.log
 
 $(ECO_LAYOUT_DIR)/aubisque_final.png: $(ECO_LAYOUT_DIR)/final.def flow/picture.tcl flow/setup.tcl
-	$(MAKE) --no-print-directory $@ LAYOUT_DIR=$(ECO_LAYOUT_DIR)
+	$(LAYOUT_ENV) DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) -exit flow/picture.tcl > $(ECO_LAYOUT_DIR)/picture_final.log 2>&1 \
+	    || { tail -n 20 $(ECO_LAYOUT_DIR)/picture_final.log; exit 1; }
+
+endif
 
 eco-gds: $(ECO_LAYOUT_DIR)/final.def
 	$(MAKE) --no-print-directory gds LAYOUT_DIR=$(ECO_LAYOUT_DIR)
 
 # ---- checks -------------------------------------------------------------------
 
-# The own checks of the release 1.0 layout, on the release 1.1 one
-ECO_CHECK_VARS = LAYOUT_DIR=$(ECO_LAYOUT_DIR) OWN_DIR=$(ECO_OWN_DIR) FINAL_DEF=$(ECO_LAYOUT_DIR)/final.def \
+# The own checks of the release 1.0 layout, on the release 1.1 one. The
+# layout folder and the design's sources stay those of release 1.0, since
+# the release 1.0 stages would otherwise be taken as out of date.
+ECO_CHECK_VARS = OWN_DIR=$(ECO_OWN_DIR) FINAL_DEF=$(ECO_LAYOUT_DIR)/final.def \
                  FINAL_DB=$(ECO_LAYOUT_DIR)/final.odb SCAN_NETLIST=$(ECO_LAYOUT_DIR)/final.v \
                  SCAN_CHAINS=$(ECO_LAYOUT_DIR)/scan_chains.txt XCHECK_NETLIST=$(ECO_LAYOUT_DIR)/final_logic.v \
-                 SPARE_POSITIONS=$(ECO_LAYOUT_DIR)/spare_clusters.csv RTL_FILES="$(ECO_RTL_FILES)"
+                 SPARE_POSITIONS=$(ECO_LAYOUT_DIR)/spare_clusters.csv XCHECK_RTL="$(ECO_RTL_FILES)"
 
 eco-own-checks: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
