@@ -82,7 +82,45 @@ ECO_CHECK_VARS = OWN_DIR=$(ECO_OWN_DIR) FINAL_DEF=$(ECO_LAYOUT_DIR)/final.def \
 
 eco-own-checks: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
+	$(MAKE) --no-print-directory eco-timing
 
 # Lock, design, bench, coverage and mutants of the patched sources
 signoff-function-eco: $(ECO_DESIGN)
 	$(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants --out build/signoff/function-eco
+
+# ---- timing through the change ----------------------------------------------------
+
+# Slack through each new cell, in every mode at every corner, on sign-off's
+# extracted parasitics, one corner loaded at a time
+ECO_SIGNOFF_DIR = build/signoff/aubisque-eco
+ECO_TIMING_DIR  = $(ECO_OWN_DIR)/eco_timing
+ECO_CELLS_CSV   = $(ECO_LAYOUT_DIR)/eco_cells.csv
+ECO_CORNERS     = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+ECO_LIBS_slow   = $(CLOCK_LIBS_slow)
+ECO_LIBS_typ    = $(call corner_libs,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)
+ECO_LIBS_fast   = $(CLOCK_LIBS_fast)
+
+.PHONY: eco-timing eco-timing-fault
+
+eco-timing:
+	@mkdir -p $(ECO_TIMING_DIR)
+	@failed=0; for entry in $(ECO_CORNERS); do \
+	    corner=$${entry%%:*}; name=$${entry#*:}; \
+	    case $$corner in slow) libs="$(ECO_LIBS_slow)";; typ) libs="$(ECO_LIBS_typ)";; fast) libs="$(ECO_LIBS_fast)";; esac; \
+	    for mode in func shift bist; do \
+	        report=$(ECO_TIMING_DIR)/$${mode}_$$corner.rpt; rm -f $$report; \
+	        CORNER=$$corner DB=$(ECO_LAYOUT_DIR)/final.odb SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$$name.spef \
+	            LIBERTY="$$libs" SDC=constraints/$$mode.sdc ECO_CELLS=$(ECO_CELLS_CSV) \
+	            REPORT=$$report THREADS=4 timeout 600 $(PNR) -exit eco/eco_timing.tcl \
+	            > $(ECO_TIMING_DIR)/$${mode}_$$corner.log 2>&1 || failed=1; \
+	        grep '^eco_timing:' $(ECO_TIMING_DIR)/$${mode}_$$corner.log || { tail -n 5 $(ECO_TIMING_DIR)/$${mode}_$$corner.log; failed=1; }; \
+	    done; \
+	done; \
+	exit $$failed
+
+# The change's cell list with one cell that the layout lacks
+eco-timing-fault:
+	@mkdir -p $(ECO_OWN_DIR)/faults
+	sed '2s/^\([^,]*\),[^,]*,/\1,spare_0_missing,/' $(ECO_LAYOUT_DIR)/eco_cells.csv > $(ECO_OWN_DIR)/faults/eco_cells.csv
+	@$(call expect_failure,eco-cell-missing,$(MAKE) --no-print-directory eco-timing \
+	    ECO_CELLS_CSV=$(ECO_OWN_DIR)/faults/eco_cells.csv ECO_TIMING_DIR=$(ECO_OWN_DIR)/faults/eco_timing,no cell spare_0_missing)
