@@ -50,4 +50,20 @@ max    = 25
 [[crossing]]
 scheme = "qualified"
 from   = ["spare_91_flop"]
+modes  = ["func", "bist"]
 reason = "clamp-seen bit of the status snapshot, held in clk_core from the snapshot edge while the request toggle crosses into pclk, where the capture qualifies it"
+
+# The two flops of the change stay outside the chains and load their
+# functional inputs while the chains shift, which brings the shift mode's
+# crossings under the check
+[[crossing]]
+scheme = "other"
+from   = ["presetn", "rst_core_n", "rst_if_n"]
+modes  = ["shift"]
+reason = "in test_mode every reset comes straight from its pad through the reset multiplexers and the bypassed APB reset synchronizers, and the tester holds it still while the chains shift"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_*"]
+modes  = ["shift"]
+reason = "lockup latches where a chain passes from one clock tree to the next; they hold the last bit of one tree through the low half of the next tree's clock"

@@ -1,0 +1,6 @@
+# Bench runs of release 1.1, one plusargs line each, added to the design's runs
++test=clamp_saturate +seed=13
++test=clamp_race +seed=14
++test=clamp_reset +seed=15
++test=clamp_presetn +seed=16
++test=revision +seed=17
