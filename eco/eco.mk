@@ -124,3 +124,32 @@ eco-timing-fault:
 	sed '2s/^\([^,]*\),[^,]*,/\1,spare_0_missing,/' $(ECO_LAYOUT_DIR)/eco_cells.csv > $(ECO_OWN_DIR)/faults/eco_cells.csv
 	@$(call expect_failure,eco-cell-missing,$(MAKE) --no-print-directory eco-timing \
 	    ECO_CELLS_CSV=$(ECO_OWN_DIR)/faults/eco_cells.csv ECO_TIMING_DIR=$(ECO_OWN_DIR)/faults/eco_timing,no cell spare_0_missing)
+
+# ---- release 1.1 cases on release 1.0 ----------------------------------------------
+
+# Each case of the change must fail on the release 1.0 RTL and pass on the
+# patched one
+ECO_BENCH_DIR   = $(ECO_DIR)/bench
+ECO_BENCH_FILES = $(foreach file,$(BENCH_FILES),$(if $(filter $(file),$(ECO_PATCHED)),$(ECO_SOURCES)/$(file),$(file)))
+
+.PHONY: eco-cases
+
+eco-cases: $(ECO_DIR)/sources.stamp build/models/cells.v
+	@mkdir -p $(ECO_BENCH_DIR)
+	@failed=0; \
+	while read -r plusargs; do \
+	    case "$$plusargs" in ""|\#*) continue;; esac; \
+	    name=$$(echo $$plusargs | sed 's/^+//; s/ +/,/g' | tr -c 'A-Za-z0-9=,\n' '_'); \
+	    for release in 1.0 1.1; do \
+	        log=$(ECO_BENCH_DIR)/$${name}_$$release.log; \
+	        if [ $$release = 1.0 ]; then \
+	            $(subst $(BENCH_FILES),$(ECO_BENCH_FILES),$(call simulate,$$log,$$plusargs)) || true; \
+	        else \
+	            $(subst $(BENCH_FILES),$(ECO_BENCH_FILES),$(subst $(RTL_FILES),$(ECO_RTL_FILES),$(call simulate,$$log,$$plusargs))) || true; \
+	        fi; \
+	        if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=PASS; else verdict=FAIL; fi; \
+	        echo "$$verdict  $$release  $$plusargs  $$(grep -m1 'BENCH FAIL' $$log | cut -c1-120)"; \
+	        if { [ $$release = 1.0 ] && [ $$verdict = PASS ]; } || { [ $$release = 1.1 ] && [ $$verdict = FAIL ]; }; then failed=1; fi; \
+	    done; \
+	done < eco/bench_runs.txt; \
+	exit $$failed
