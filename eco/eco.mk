@@ -82,7 +82,25 @@ ECO_CHECK_VARS = OWN_DIR=$(ECO_OWN_DIR) FINAL_DEF=$(ECO_LAYOUT_DIR)/final.def \
 
 eco-own-checks: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
-	$(MAKE) --no-print-directory eco-timing
+	$(MAKE) --no-print-directory eco-routes eco-timing
+
+# ---- rerouted nets ----------------------------------------------------------------
+
+.PHONY: eco-routes eco-routes-fault
+
+# Only the nets that the change reconnects may differ from release 1.0
+eco-routes:
+	@mkdir -p $(ECO_OWN_DIR)
+	python3 eco/eco_routes.py --before $(RELEASE_LAYOUT)/final.def --after $(ECO_LAYOUT_DIR)/final.def \
+	    --touched $(ECO_LAYOUT_DIR)/eco_nets.txt --out $(ECO_OWN_DIR)/eco_routes.txt
+
+# A plan that leaves out the new nets
+eco-routes-fault:
+	@mkdir -p $(ECO_OWN_DIR)/faults
+	grep -v '^eco_' $(ECO_LAYOUT_DIR)/eco_nets.txt > $(ECO_OWN_DIR)/faults/eco_nets.txt
+	@$(call expect_failure,eco-routes-unplanned,python3 eco/eco_routes.py --before $(RELEASE_LAYOUT)/final.def \
+	    --after $(ECO_LAYOUT_DIR)/final.def --touched $(ECO_OWN_DIR)/faults/eco_nets.txt \
+	    --out $(ECO_OWN_DIR)/faults/eco_routes.txt,changed outside the plan)
 
 # Lock, design, bench, coverage and mutants of the patched sources
 signoff-function-eco: $(ECO_DESIGN)
