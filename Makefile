@@ -139,7 +139,8 @@ clean:
 
 .PHONY: own-checks own-check-faults scan-shift reset-xcheck check-spares check-decap check-layers \
         clock-report scan-shift-fault reset-xcheck-fault check-spares-fault check-decap-fault \
-        check-layers-fault clock-report-fault antenna-strict antenna-strict-fault cell-classes
+        check-layers-fault clock-report-fault antenna-strict antenna-strict-fault cell-classes \
+        check-keepout-routing check-keepout-routing-fault
 
 OWN_DIR        = build/own_checks
 FINAL_DEF     ?= build/layout/final.def
@@ -148,10 +149,10 @@ MACRO_MODELS   = $(filter-out %_tb.sv,$(BENCH_FILES))
 KIT_MODELS     = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(KIT)/sg13g2_io/verilog/sg13g2_io.v
 
-own-checks: scan-shift reset-xcheck check-spares check-decap check-layers clock-report
+own-checks: scan-shift reset-xcheck check-spares check-decap check-layers clock-report check-keepout-routing
 
 own-check-faults: scan-shift-fault reset-xcheck-fault check-spares-fault check-decap-fault \
-                  check-layers-fault clock-report-fault
+                  check-layers-fault clock-report-fault check-keepout-routing-fault
 
 # $(1) word of the verdict, $(2) log, $(3) bench top, $(4) file list, $(5) include folder
 define check_simulation
@@ -250,6 +251,22 @@ check-decap-fault:
 check-layers-fault:
 	@python3 scripts/plant_check_fault.py layer-high $(FINAL_DEF) $(OWN_DIR)/faults/layer-high.def
 	@$(call expect_failure,layer-high,$(CHECK_FINAL) layers --def $(OWN_DIR)/faults/layer-high.def,wired above)
+
+# ---- keep-out routing ---------------------------------------------------------
+
+# The floorplan check reads the placed DEF, which has no wires yet, so the
+# keep-out is checked again on the final DEF
+check-keepout-routing:
+	$(CHECK_FLOORPLAN) --routed --def $(FINAL_DEF)
+
+# A signal wire moved over the process monitor, and the placed DEF, whose
+# nets carry no wires
+check-keepout-routing-fault:
+	@python3 scripts/plant_check_fault.py keepout-wire $(FINAL_DEF) $(OWN_DIR)/faults/keepout-wire.def
+	@$(call expect_failure,keepout-wire,$(CHECK_FLOORPLAN) --routed \
+	    --def $(OWN_DIR)/faults/keepout-wire.def,routed in the keep-out)
+	@$(call expect_failure,keepout-unrouted,$(CHECK_FLOORPLAN) --routed \
+	    --def $(LAYOUT_DIR)/3_place.def,carry no wiring)
 
 # ---- antennas with diodes judged per metal level ------------------------------
 

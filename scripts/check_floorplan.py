@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_floorplan.py : floorplan and scan checks of the placed layout
+# check_floorplan.py : floorplan, scan and keep-out checks of the layout
 # ============================================================================
 
 import argparse
@@ -131,19 +131,40 @@ def read_nets(section, dbu):
         pins_of[net] = pins
         for pin in pins:
             net_of[pin] = net
-        # Each ROUTED or NEW path: a layer and points, '*' repeating a coordinate
-        for path in re.split(r"\b(?:ROUTED|NEW)\s+", body)[1:]:
-            layer = path.split()[0]
-            points = []
-            for px, py in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", path):
-                x = points[-1][0] if px == "*" else int(px) / dbu
-                y = points[-1][1] if py == "*" else int(py) / dbu
-                points.append((x, y))
-            for start, end in zip(points, points[1:] or points):
-                segments[net].append((layer, start, end))
+        for path in re.split(r"\b(?:ROUTED|FIXED|COVER|NEW)\s+", body)[1:]:
+            segments[net] += path_pieces(net, path, dbu)
     if len(pins_of) != declared:
         sys.exit(f"check_floorplan: read {len(pins_of)} of {declared} nets")
     return pins_of, net_of, segments
+
+
+# Wires, vias and patches of one routed path as (layer, corner, corner). A
+# point's '*' repeats the coordinate before it, and a patch's RECT is
+# offset from the point ahead of it.
+def path_pieces(net, path, dbu):
+    layer = path.split()[0]
+    points = []
+    pieces = []
+    for match in re.finditer(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)"
+                             r"|\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", path):
+        if match.group(1) is not None:
+            if not points:
+                sys.exit(f"check_floorplan: net {net} has a patch with no point")
+            x, y = points[-1]
+            left, bottom, right, top = (int(value) / dbu for value in match.group(1, 2, 3, 4))
+            pieces.append((layer, (x + left, y + bottom), (x + right, y + top)))
+            continue
+        px, py = match.group(5, 6)
+        if "*" in (px, py) and not points:
+            sys.exit(f"check_floorplan: net {net} repeats a coordinate with no point before it")
+        x = points[-1][0] if px == "*" else int(px) / dbu
+        y = points[-1][1] if py == "*" else int(py) / dbu
+        points.append((x, y))
+    if not points:
+        sys.exit(f"check_floorplan: unparsed routing of net {net} '{path.strip()[:60]}'")
+    for start, end in zip(points, points[1:] or points):
+        pieces.append((layer, start, end))
+    return pieces
 
 
 # ---- geometry --------------------------------------------------------------
@@ -203,6 +224,8 @@ def main():
     parser.add_argument("--utilization", type=float, default=52.0)
     parser.add_argument("--tolerance", type=float, default=3.0)
     parser.add_argument("--plant-fault", nargs=2, metavar=("GOOD", "BROKEN"))
+    parser.add_argument("--routed", action="store_true",
+                        help="check only the keep-out, on a routed DEF whose every net must be wired")
     args = parser.parse_args()
 
     if args.plant_fault:
@@ -270,7 +293,9 @@ def main():
     utilization = 100.0 * (cell_area + sram_area) / free
     text = (f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2, SRAMs {sram_area:.0f} um2, "
             f"core less keep-out {free:.0f} um2)")
-    if abs(utilization - args.utilization) > args.tolerance:
+    if args.routed:
+        print(text)
+    elif abs(utilization - args.utilization) > args.tolerance:
         fail(f"{text}, target {args.utilization:.0f} +- {args.tolerance:.0f}%")
     else:
         passed(text)
@@ -302,14 +327,24 @@ def main():
     crossing = [net for net, pieces in segments.items() if net not in procmon_nets and any(
         overlaps((min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]) + 1e-3, max(a[1], b[1]) + 1e-3), keepout)
         for _, a, b in pieces)]
+    routed = sum(1 for pieces in segments.values() if pieces)
     if crossing:
         fail(f"{len(crossing)} signal nets routed in the keep-out, such as {crossing[0]}")
     else:
-        routed = sum(1 for pieces in segments.values() if pieces)
         passed(f"no signal routing in the keep-out ({routed} nets routed in this DEF)")
     high = [net for net, pieces in segments.items() if any(layer not in LAYERS for layer, _, _ in pieces)]
     if high:
         fail(f"{len(high)} signal nets routed above Metal{TOP_LAYER}, such as {high[0]}")
+
+    # A net without wires would pass the keep-out unseen
+    if args.routed:
+        bare = [net for net, pins in pins_of.items() if len(pins) > 1 and not segments.get(net)]
+        connected = sum(1 for pins in pins_of.values() if len(pins) > 1)
+        if bare:
+            fail(f"{len(bare)} of {connected} nets of two or more pins carry no wiring, such as {bare[0]}")
+        else:
+            passed(f"all {connected} nets of two or more pins are wired")
+        return finish()
 
     # ---- macros ------------------------------------------------------------
 
@@ -393,7 +428,10 @@ def main():
     # ---- flow settings -----------------------------------------------------
 
     check_settings(flow)
+    return finish()
 
+
+def finish():
     if failures:
         print(f"check_floorplan: {len(failures)} failed")
         return 1

@@ -74,7 +74,9 @@ set block [ord::get_db_block]
 
 # The database escapes brackets in names, the timer does not
 foreach inst [$block getInsts] {
-  set master_of([string map {\\ ""} [$inst getName]]) [[$inst getMaster] getName]
+  set name [string map {\\ ""} [$inst getName]]
+  set master_of($name) [[$inst getMaster] getName]
+  set inst_of($name) $inst
 }
 
 proc instance_of {pin} {
@@ -172,6 +174,74 @@ foreach name [array names master_of] {
 if {$clocked != $flops} {
   line "FAIL the clocks reach $clocked flop clock pins, the design has $flops flops"
   incr failures
+}
+
+# ============================================================================
+# Tree skew apart from the SRAM branches
+# ============================================================================
+
+# First SRAM branch, tap, root or delayed-leaf cell above a clock net, or
+# "tree" where the net hangs on the register tree alone
+proc branch_above {net} {
+  global branch_of
+  set name [$net getName]
+  if {[info exists branch_of($name)]} {
+    return $branch_of($name)
+  }
+  set found tree
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[regexp {_branch|_sram_root|_sram_tap} [$driver getName]]} {
+      set found [$driver getName]
+    } elseif {[set input [$driver findITerm A]] ne "NULL" && [$input getNet] ne "NULL"} {
+      set found [branch_above [$input getNet]]
+    }
+  }
+  set branch_of($name) $found
+  return $found
+}
+
+proc split_line {clock what pins} {
+  if {[llength $pins] == 0} {
+    line [format "split     %-8s %-9s %5d" $clock $what 0]
+    return
+  }
+  lassign [spread $pins "$what clock pins on $clock"] count low mean high skew
+  line [format "split     %-8s %-9s %5d min %6.3f mean %6.3f max %6.3f skew %6.3f" \
+    $clock $what $count $low $mean $high $skew]
+}
+
+# Registers on the tree apart from those under a branch or a delayed leaf,
+# then the SRAM clock pins on their own
+foreach clock $clocks {
+  set ordinary {}
+  set delayed  {}
+  foreach inst [array names clock_name_of] {
+    if {$clock_name_of($inst) ne $clock} continue
+    if {[branch_above [[$inst_of($inst) findITerm CLK] getNet]] eq "tree"} {
+      lappend ordinary $clock_pin_of($inst)
+    } else {
+      lappend delayed $clock_pin_of($inst)
+    }
+  }
+  set sram_pins {}
+  foreach name [array names master_of] {
+    if {![string match RM_IHPSG13_* $master_of($name)]} continue
+    foreach port {A B} {
+      set clock_pin [get_pins $name/${port}_CLK]
+      if {[clock_of $clock_pin] ne $clock} continue
+
+      # Branch cells named otherwise would leave every register on the tree
+      if {[branch_above [[$inst_of($name) findITerm ${port}_CLK] getNet]] eq "tree"} {
+        stop "$name/${port}_CLK hangs on no cell named as the SRAM branches are"
+      }
+      lappend sram_pins $clock_pin
+    }
+  }
+  split_line $clock ordinary  $ordinary
+  split_line $clock delayed   $delayed
+  split_line $clock sram-pins $sram_pins
 }
 
 # ============================================================================

@@ -149,6 +149,42 @@ def plant_layer_high(text, _):
     return text[:end] + extra + text[end:], "a signal net given a TopMetal1 segment"
 
 
+def plant_keepout_wire(text, _):
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not units:
+        stop("no UNITS")
+    dbu = int(units.group(1))
+    monitor = re.search(r"^\s*-\s+u_procmon\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    if not monitor:
+        stop("no placed u_procmon in the DEF")
+    target = (int(monitor.group(1)) + 100 * dbu, int(monitor.group(2)) + 100 * dbu)
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not nets:
+        stop("no NETS section")
+
+    # The first straight wire of a signal net that the monitor does not join
+    wire = re.compile(r"(ROUTED|NEW) (Metal\d) \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)")
+    for statement in re.finditer(r"^\s*-\s+(\S+)[^;]*;", nets.group(1), re.M):
+        body = statement.group(0)
+        if "u_procmon" in body or "+ USE SIGNAL" not in body:
+            continue
+        match = wire.search(body)
+        if match:
+            break
+    else:
+        stop("no straight signal wire in the DEF")
+    x, y = int(match.group(3)), int(match.group(4))
+    shift_x, shift_y = target[0] - x, target[1] - y
+    end_x = "*" if match.group(5) == "*" else str(int(match.group(5)) + shift_x)
+    end_y = "*" if match.group(6) == "*" else str(int(match.group(6)) + shift_y)
+    moved = f"{match.group(1)} {match.group(2)} ( {target[0]} {target[1]} ) ( {end_x} {end_y} )"
+    start = nets.start(1) + statement.start() + match.start()
+    end = nets.start(1) + statement.start() + match.end()
+    what = (f"a {match.group(2)} wire of net {statement.group(1)} moved from ({x / dbu:.2f}, {y / dbu:.2f}) "
+            f"to ({target[0] / dbu:.2f}, {target[1] / dbu:.2f}) um, over u_procmon")
+    return text[:start] + moved + text[end:], what
+
+
 PLANTERS = {
     "scan-swap":    plant_scan_swap,
     "scan-cut":     plant_scan_cut,
@@ -157,6 +193,7 @@ PLANTERS = {
     "spare-far":    plant_spare_far,
     "decap-gap":    plant_decap_gap,
     "layer-high":   plant_layer_high,
+    "keepout-wire": plant_keepout_wire,
 }
 
 
