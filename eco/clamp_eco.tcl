@@ -382,6 +382,7 @@ proc join_pin {inst pin net} {
   $iterm connect $net
   touch $net
   $inst setDoNotTouch $kept
+  puts "eco: [$inst getName]/$pin on [$net getName]"
 }
 
 global_route -start_incremental
