@@ -17,6 +17,13 @@ VIEWS_RC_RULES  ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 VIEWS_SPEF_REFERENCE ?=
 VIEWS_SAMPLE_NETS    ?= clk_core
 
+# Sign-off's LVS compares the GDS with this dump of its own database, so
+# the read-back needs a sign-off run of the same layout. The view has no
+# bond pads, and the check does not require the supply pins of the core
+# fill cells, which hold no devices. Both are left out on both sides.
+VIEWS_LVS_DATABASE   ?= build/signoff/aubisque/decks/database.tsv
+VIEWS_LVS_SKIP       ?= bondpad_70x70|sg13g2_fill_[12]
+
 VIEWS_WORK      = $(VIEWS_DIR)/work
 VIEWS_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 VIEWS_MODES     = func shift bist
@@ -40,7 +47,7 @@ VIEWS_FILES     = $(addprefix $(VIEWS_DIR)/aubisque,.gds .v _lvs.v _max.spef _no
                   $(VIEWS_MODES:%=_%.sdc) .lef $(foreach corner,slow typ fast,_$(VIEWS_CORNER_$(corner)).lib) \
                   _pinout.csv _pinout.rst _scan.txt)
 
-.PHONY: views views-readback views-fault
+.PHONY: views views-readback views-sim views-fault views-sim-fault views-lvs-fault
 
 # ---- steps -------------------------------------------------------------------
 
@@ -118,8 +125,14 @@ $(call views_read,gds,klayout,$(VIEWS_CHECK) gds --gds $(VIEWS_DIR)/aubisque.gds
 
 $(call views_read,netlist_sim,simulator,$(call views_compile,$(VIEWS_DIR)/aubisque.v))
 
+$(call views_read,netlist_bench,simulator,$(VIEWS_MAKE) views-sim VIEWS_SIM_NETLIST=$(VIEWS_DIR)/aubisque.v \
+    VIEWS_SIM_DIR=$(VIEWS_WORK)/bench)
+
 $(call views_read,netlist_lvs,openroad,VIEW=lvs LEFS="$(VIEWS_LEFS)" LIBERTY="$(VIEWS_LIBS_typ)" \
     NETLIST=$(VIEWS_DIR)/aubisque_lvs.v $(VIEWS_OPENROAD) -no_splash -exit scripts/views_readback.tcl)
+
+$(call views_read,lvs_database,python,$(VIEWS_CHECK) lvs --netlist $(VIEWS_DIR)/aubisque_lvs.v \
+    --database $(VIEWS_LVS_DATABASE) --skip '$(VIEWS_LVS_SKIP)')
 
 $(foreach corner,slow typ fast,$(call views_read,spef_$(VIEWS_RC_$(corner)),sta,VIEW=spef \
     LIBERTY="$(VIEWS_LIBS_$(corner))" NETLIST=$(VIEWS_WORK)/aubisque_timing.v \
@@ -163,6 +176,33 @@ views:
 views-readback:
 	$(views_check)
 
+# ---- bench on the simulation netlist -------------------------------------------
+
+VIEWS_SIM_NETLIST ?= $(VIEWS_DIR)/aubisque.v
+VIEWS_SIM_DIR     ?= $(VIEWS_WORK)/bench
+VIEWS_SIM_TEST    ?= +test=apb +seed=9
+VIEWS_SIM_BENCH   ?= $(filter %_tb.sv,$(BENCH_FILES))
+
+# The APB case codes one reference case besides its register checks. The
+# kit's cell models run without timing from X, as in reset-xcheck.
+views-sim:
+	@[ -s $(VIEWS_SIM_NETLIST) ] || { echo "views-sim: $(VIEWS_SIM_NETLIST) is missing or empty"; exit 1; }
+	@mkdir -p $(VIEWS_SIM_DIR)
+	@printf '%s\n' $(KIT_MODELS) $(MACRO_MODELS) $(VIEWS_SIM_NETLIST) $(VIEWS_SIM_BENCH) \
+	    $(VIEWS_SIM_TEST) +period_ns=$(BENCH_PERIOD) > $(VIEWS_SIM_DIR)/files.f
+	@start=$$(date +%s); status=0; \
+	timeout $(VIEWS_TIMEOUT) $(call simulate_check,$(VIEWS_SIM_DIR)/run.log,$(BENCH_TOP),$(VIEWS_SIM_DIR)/files.f,) \
+	    || status=$$?; \
+	result=$$(grep '^BENCH ' $(VIEWS_SIM_DIR)/run.log | tail -n 1); \
+	echo "readback: netlist $(VIEWS_SIM_NETLIST)"; \
+	echo "readback: bench $(VIEWS_SIM_TEST), exit $$status in $$(( $$(date +%s) - start )) s"; \
+	echo "readback: result $${result:-none}"; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(VIEWS_SIM_DIR)/run.log)" != "BENCH PASS" ] \
+	    || grep -q '^BENCH FAIL' $(VIEWS_SIM_DIR)/run.log; then \
+	    echo "views-sim: the run did not end in BENCH PASS"; tail -n 5 $(VIEWS_SIM_DIR)/run.log; exit 1; \
+	fi; \
+	echo "readback: done"
+
 # ---- failure demonstration -----------------------------------------------------
 
 # A copy of the built views whose maximum-corner SPEF is cut off halfway,
@@ -184,3 +224,26 @@ views-fault:
 	@$(call expect_failure,views-net-open,env $(VIEWS_PNR_ENV) LAYOUT_DIR=$(VIEWS_FAULT_DIR)/layout \
 	    VIEWS_DIR=$(VIEWS_FAULT_DIR)/export WORK_DIR=$(VIEWS_FAULT_DIR)/export/work RC_RULES=$(VIEWS_RC_RULES) \
 	    SDC_DIR=constraints $(PNR) -exit flow/views_export.tcl,which is no port)
+
+# The simulation netlist with its 100th NAND turned into a NOR, the gate
+# that equiv-fault breaks
+views-sim-fault:
+	@[ -s $(VIEWS_DIR)/aubisque.v ] || { echo "views-sim-fault: build the views first"; exit 1; }
+	@mkdir -p $(VIEWS_FAULT_DIR)/bench
+	@line=$$(grep -n '^ *sg13g2_nand2_1 ' $(VIEWS_DIR)/aubisque.v | sed -n 100p | cut -d: -f1); \
+	[ -n "$$line" ] || { echo "views-sim-fault: the netlist has fewer than 100 NANDs"; exit 1; }; \
+	sed "$${line}s/sg13g2_nand2_1 /sg13g2_nor2_1 /" $(VIEWS_DIR)/aubisque.v > $(VIEWS_FAULT_DIR)/bench/aubisque.v
+	@$(call expect_failure,views-sim-gate,$(VIEWS_MAKE) views-sim VIEWS_SIM_NETLIST=$(VIEWS_FAULT_DIR)/bench/aubisque.v \
+	    VIEWS_SIM_DIR=$(VIEWS_FAULT_DIR)/bench,failed checks)
+
+# A copy of the LVS netlist with the output of its 100th NAND moved onto VSS
+views-lvs-fault:
+	@[ -s $(VIEWS_DIR)/aubisque_lvs.v ] || { echo "views-lvs-fault: build the views first"; exit 1; }
+	@mkdir -p $(VIEWS_FAULT_DIR)/lvs
+	@line=$$(grep -n '^ *sg13g2_nand2_1 ' $(VIEWS_DIR)/aubisque_lvs.v | sed -n 100p | cut -d: -f1); \
+	[ -n "$$line" ] || { echo "views-lvs-fault: the netlist has fewer than 100 NANDs"; exit 1; }; \
+	sed -E "$${line}s/\(\.Y\([^()]*\)/(.Y(VSS)/" $(VIEWS_DIR)/aubisque_lvs.v > $(VIEWS_FAULT_DIR)/lvs/aubisque_lvs.v
+	@! cmp -s $(VIEWS_DIR)/aubisque_lvs.v $(VIEWS_FAULT_DIR)/lvs/aubisque_lvs.v \
+	    || { echo "views-lvs-fault: the copy is unchanged"; exit 1; }
+	@$(call expect_failure,views-lvs-pin,$(VIEWS_CHECK) lvs --netlist $(VIEWS_FAULT_DIR)/lvs/aubisque_lvs.v \
+	    --database $(VIEWS_LVS_DATABASE) --skip '$(VIEWS_LVS_SKIP)',in the view only)

@@ -172,18 +172,116 @@ the wiring of one core net in a copy of the layout, and the export refuses
 it::
 
     views-net-open: failed, as it must: Error: views_export.tcl, 71 views: the
-    extraction finds _00001_ open, which is no port's net The GDS read-back found 649 cells, the nine SRAMs, 77 pad
-cells, 77 bond pads, the placeholder and the seal ring.
+    extraction finds _00001_ open, which is no port's net
 
-6. Not checked
+The GDS read-back found 649 cells, the nine SRAMs, 77 pad cells, 77 bond
+pads, the placeholder and the seal ring.
+
+6. Simulation and LVS netlists
+==============================
+
+Two read-backs were added after the release, so ``make views`` now runs 24.
+They were run on the rebuilt release 1.0 layout in ``build/layout``, after
+the sign-off run of that layout into ``build/signoff/aubisque`` had passed
+``lvs``::
+
+    make views VIEWS_DIR=/var/cache/aubisque/h_views/views
+
+The call ended with ``views: 24 read-backs, 16 views, PASS``.
+
+6.1 Bench on the simulation netlist
+-----------------------------------
+
+The simulation netlist runs the testbench's APB case (``+test=apb +seed=9``)
+at the design's clock periods. The case checks every register's reset value,
+the errors of unmapped addresses, CTRL, the clearing of ``STATUS.clamp`` and
+the process-monitor count, and codes the ``out_of_range`` reference case
+twice, byte by byte. The kit's cell models run without timing and from X, as
+in the reset check, with the bench's SRAM and process-monitor models. The
+read-back passes only if the last line of the run is ``BENCH PASS``, and
+``make views-sim`` runs it alone::
+
+    netlist_bench    simulator  pass                   11 s  errors 0, warnings 0
+        bench +test=apb +seed=9, exit 0 in 9 s
+        result BENCH PASS
+
+The SRAM models report two accesses to one word at the same edge seven
+times near 25 us. The RTL run of the same case reports the same seven.
+
+6.2 LVS netlist against sign-off
+--------------------------------
+
+The view is not the netlist that sign-off compared. ``views_export.tcl``
+writes it with ``write_verilog -include_pwr_gnd`` from the router's final
+database, without the bond pads. Sign-off's ``lvs`` check compares the GDS
+with no Verilog. It imports ``final.def`` into a database of its own, dumps
+every instance with its pins and nets (``decks/database.tsv``) and requires
+each pin of that dump to reach its net in the extracted GDS.
+
+The read-back reads the view and the dump, names every net that carries a
+port after the port, removes escape characters and compares the sets of
+(instance, master, pin, net). Bond pads are left out on both sides, because
+the view has none. So are ``sg13g2_fill_1`` and ``sg13g2_fill_2``, which
+hold no devices and whose supply pins the check does not require. Decaps,
+antenna diodes, I/O fillers and corners are compared. Any difference fails::
+
+    lvs_database     python     pass                   15 s  errors 0, warnings 0
+        189368 instances, 495346 connections in .../views/aubisque_lvs.v
+        189368 instances, 495346 connections in build/signoff/aubisque/decks/database.tsv
+        connections only in the view 0, only in the database 0
+
+With only the bond pads left out, the two are equal as well (202,827
+instances, 522,264 connections). The sign-off run's ``lvs`` passed (27 of 27
+items, 2,156 s), so the view holds the connections that were signed off. The
+read-back needs the dump of a sign-off run on the same layout
+(``VIEWS_LVS_DATABASE``) and fails without it.
+
+6.3 Failure demonstration
+-------------------------
+
+``make views-sim-fault`` turns the 100th NAND of a copy of the simulation
+netlist into a NOR, the gate that the equivalence fault breaks.
+``make views-lvs-fault`` moves the output of the 100th NAND of a copy of the
+LVS netlist onto ``VSS``. Both copies are refused::
+
+    views-sim-gate: failed, as it must: readback: result BENCH FAIL apb: 12 failed checks
+    views-lvs-pin: failed, as it must: readback: FAULT _18956_/Y (sg13g2_nand2_1) on VSS in the view only
+
+The broken NAND lies in the mixer. The coded bytes of ``out_of_range`` differ
+from byte 243 (53.0 us) on, and the bench stops at its limit of 12 failed
+checks. The compare also lists ``_18956_/Y`` on its own net ``_01330_`` as
+found in the database only. ``make views-fault`` failed as in sections 4 and
+5, with 24 read-backs.
+
+6.4 Run times
+-------------
+
+The following table gives the wall-clock times after the sign-off run had
+ended, on a machine that other jobs kept loaded (load average 11 to 19).
+
+=========================================================  ========
+Call                                                       Time
+=========================================================  ========
+``make views`` (build 30 s, 24 read-backs in 168 s)        199 s
+read-back ``netlist_bench``                                11 s
+read-back ``lvs_database``                                 15 s
+``make views-sim``                                         11 s
+``make views-sim-fault``                                   5 s
+``make views-lvs-fault``                                   10 s
+``make views-fault views-sim-fault views-lvs-fault``       126 s
+=========================================================  ========
+
+7. Not checked
 ==============
 
-The LVS netlist was linked, not compared with the GDS, and the simulation
-netlist was elaborated, not simulated. The timing models were not checked
-against flat timing beyond the arcs above, and write_timing_model drops
-exceptions with ``-through`` or ``-to``, so the models may be tight on those
-paths. The models map ``IOVDD`` to the core voltage at each corner. The
-abstract's signal pins lie on Metal5 and its supply pins on TopMetal2, as the
-final DEF has them. The fast session's hold slack of 3 ps, at SRAM data pins,
-lies below sign-off's 69 ps for the same corner, since the board driver is
-left out and the extraction differs.
+The simulation netlist runs one bench case without cell timing, so the other
+cases and the netlist's timing are left to sign-off's ``gatesim`` and the
+timing checks. The LVS view is compared with sign-off's database, which the
+``lvs`` check compared with the GDS, and not with the GDS itself. The timing
+models were not checked against flat timing beyond the arcs above, and
+write_timing_model drops exceptions with ``-through`` or ``-to``, so the
+models may be tight on those paths. The models map ``IOVDD`` to the core
+voltage at each corner. The abstract's signal pins lie on Metal5 and its
+supply pins on TopMetal2, as the final DEF has them. The fast session's hold
+slack of 3 ps, at SRAM data pins, lies below sign-off's 69 ps for the same
+corner, since the board driver is left out and the extraction differs.

@@ -243,6 +243,157 @@ def check_scan(args):
 
 
 # ============================================================================
+# LVS netlist
+# ============================================================================
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBdDhHoO][0-9a-fA-FxXzZ_]+|\d+|\S")
+
+
+def plain(name):
+    return name.replace("\\", "").strip()
+
+
+# One net of a connection: a name, a bit of a bus, or a concatenation of
+# those, most significant first
+def connection_bits(tokens, where):
+    if not tokens:
+        return []
+    if tokens[0] == "{" and tokens[-1] == "}":
+        bits = []
+        part = []
+        for token in tokens[1:-1] + [","]:
+            if token == ",":
+                bits.extend(connection_bits(part, where))
+                part = []
+            else:
+                part.append(token)
+        return bits
+    if len(tokens) == 1 and not tokens[0][0].isdigit():
+        return [plain(tokens[0])]
+    if len(tokens) == 4 and tokens[1] == "[" and tokens[2].isdigit() and tokens[3] == "]":
+        return [f"{plain(tokens[0])}[{tokens[2]}]"]
+    stop(f"{where}: unread connection {' '.join(tokens)}")
+
+
+def read_verilog_instances(path, top):
+    text = need(path).read_text()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    tokens = TOKEN.findall(text)
+    instances = {}
+    buses = set()
+    module = None
+    statement = []
+    for token in tokens:
+        if token != ";":
+            if token == "endmodule" and not statement:
+                module = None
+            else:
+                statement.append(token)
+            continue
+        words, statement = statement, []
+        if not words:
+            continue
+        if words[0] == "module":
+            module = words[1]
+            continue
+        if module != top:
+            stop(f"{path}: statement outside module {top}: {' '.join(words[:6])}")
+        if words[0] in ("input", "output", "inout", "wire"):
+            if len(words) > 1 and words[1] == "[":
+                buses.update(plain(word) for word in words[6:] if word != ",")
+            continue
+        if len(words) < 4 or words[2] != "(" or words[-1] != ")":
+            stop(f"{path}: unread statement {' '.join(words[:6])}")
+        master, name = words[0], plain(words[1])
+        pins = {}
+        body = words[3:-1]
+        index = 0
+        while index < len(body):
+            if body[index] == ",":
+                index += 1
+                continue
+            if body[index] != "." or body[index + 2] != "(":
+                stop(f"{path}: unread pin of {name}")
+            pin = plain(body[index + 1])
+            depth = 0
+            end = index + 2
+            while True:
+                depth += {"(": 1, ")": -1}.get(body[end], 0)
+                if depth == 0:
+                    break
+                end += 1
+            bits = connection_bits(body[index + 3:end], f"{path} {name}.{pin}")
+            if len(bits) == 1 and bits[0] in buses:
+                stop(f"{path}: {name}.{pin} takes the whole bus {bits[0]}")
+            if len(bits) == 1 and "{" not in body[index + 3:end]:
+                pins[pin] = bits[0]
+            else:
+                for bit, net in enumerate(reversed(bits)):
+                    pins[f"{pin}[{bit}]"] = net
+            index = end + 1
+        if name in instances:
+            stop(f"{path}: instance {name} appears twice")
+        instances[name] = (master, pins)
+    if not instances:
+        stop(f"{path}: no instances in module {top}")
+    return instances
+
+
+# Instances of the sign-off's deck database. A net that carries a port
+# takes the port's name, as in a netlist.
+def read_database_instances(path):
+    instances = {}
+    ports = {}
+    for number, line in enumerate(need(path).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] == "PORT":
+            if len(fields) < 3:
+                stop(f"{path} line {number}: unread port")
+            if fields[2]:
+                ports[plain(fields[2])] = plain(fields[1])
+        elif fields[0] == "INSTANCE":
+            if len(fields) < 6 or len(fields) % 2:
+                stop(f"{path} line {number}: unread instance")
+            pins = {plain(pin): plain(net) for pin, net in zip(fields[6::2], fields[7::2]) if net}
+            instances[plain(fields[1])] = (fields[2], pins)
+    if not instances:
+        stop(f"{path}: no instances")
+    for master, pins in instances.values():
+        for pin, net in pins.items():
+            pins[pin] = ports.get(net, net)
+    return instances
+
+
+def connections(instances, skipped):
+    kept = {name: entry for name, entry in instances.items() if not re.fullmatch(skipped, entry[0])}
+    links = {(name, master, pin, net) for name, (master, pins) in kept.items() for pin, net in pins.items()}
+    return kept, links
+
+
+def check_lvs(args):
+    ours, ours_links = connections(read_verilog_instances(args.netlist, args.top), args.skip)
+    theirs, theirs_links = connections(read_database_instances(args.database), args.skip)
+    print(f"readback: {len(ours)} instances, {len(ours_links)} connections in {args.netlist}")
+    print(f"readback: {len(theirs)} instances, {len(theirs_links)} connections in {args.database}")
+    print(f"readback: cells left out on both sides {args.skip}")
+    faults = [f"instance {name} only in {'the view' if name in ours else 'the database'}"
+              for name in sorted(set(ours) ^ set(theirs))]
+    faults += [f"instance {name}: {ours[name][0]} in the view, {theirs[name][0]} in the database"
+               for name in sorted(set(ours) & set(theirs)) if ours[name][0] != theirs[name][0]]
+    only_ours = sorted(ours_links - theirs_links)
+    only_theirs = sorted(theirs_links - ours_links)
+    print(f"readback: connections only in the view {len(only_ours)}, only in the database {len(only_theirs)}")
+    faults += [f"{name}/{pin} ({master}) on {net} in the view only" for name, master, pin, net in only_ours]
+    faults += [f"{name}/{pin} ({master}) on {net} in the database only" for name, master, pin, net in only_theirs]
+    for fault in faults[:args.shown]:
+        print(f"readback: FAULT {fault}")
+    if faults:
+        stop(f"{args.netlist}: {len(faults)} differences from {args.database}")
+    print("readback: done")
+
+
+# ============================================================================
 # Record
 # ============================================================================
 
@@ -357,6 +508,14 @@ def main():
     scan.add_argument("--description", required=True)
     scan.add_argument("--chains", required=True)
     scan.set_defaults(run=check_scan)
+
+    lvs = commands.add_parser("lvs")
+    lvs.add_argument("--netlist", required=True)
+    lvs.add_argument("--database", required=True)
+    lvs.add_argument("--top", default="aubisque")
+    lvs.add_argument("--skip", default="", help="masters left out on both sides, as one regular expression")
+    lvs.add_argument("--shown", type=int, default=10)
+    lvs.set_defaults(run=check_lvs)
 
     summary = commands.add_parser("summary")
     summary.add_argument("--status", required=True)
