@@ -171,3 +171,15 @@ eco-cases: $(ECO_DIR)/sources.stamp build/models/cells.v
 	    done; \
 	done < eco/bench_runs.txt; \
 	exit $$failed
+
+# ---- hand-off views ---------------------------------------------------------------
+
+# The views of release 1.1, read back against its own sign-off run and bench
+ECO_VIEWS_DIR = $(ECO_DIR)/views
+
+.PHONY: eco-views
+
+eco-views: $(ECO_DIR)/sources.stamp
+	$(MAKE) --no-print-directory views LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	    VIEWS_LVS_DATABASE=$(ECO_SIGNOFF_DIR)/decks/database.tsv \
+	    VIEWS_SIM_BENCH=$(ECO_SOURCES)/tb/aubisque_tb.sv OWN_DIR=$(ECO_OWN_DIR)
