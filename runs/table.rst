@@ -23,14 +23,14 @@ place_models4               placement   45559a9       +1.271     0.000      n/r 
 signoff_timing_first        routed      0b145b0       +1.529     0.000      +0.082     7         n/r    n/r         n/r
 signoff_timing_first (3)    routed      5c4591f       +1.509     0.000      +0.016     n/r       n/r    n/r         n/r
 signoff_full_first          GDS         f7b60c3       +1.740     0.000      +0.048     n/r       0      665,940     n/r
-signoff_full                GDS         e3baeb0       +1.428     0.000      +0.069     n/r       0      647,164     36,460
+signoff_full                GDS         e3baeb0       +1.428     0.000      +0.069     4         0      647,164     36,460
 layout_trials l3            routed      uncommitted   +1.168     0.000      +0.047     n/r       n/r    n/r         31,988
 layout_trials l5            GDS         uncommitted   +1.167     0.000      +0.072     n/r       0      n/r         31,550
 layout_trials l6            routed      uncommitted   +1.274     0.000      +0.057     n/r       n/r    n/r         31,768
 layout_trials l7            routed      uncommitted   +1.583     0.000      +0.089     n/r       n/r    n/r         31,994
 layout_trials l8            routed      844b470       +1.282     0.000      +0.071     n/r       n/r    n/r         32,101
 make signoff r2             GDS         2b62ca7       +1.487     0.000      +0.062     n/r       0      631,160     n/r
-signoff_release             GDS         6bc5788       +1.462     0.000      +0.075     n/r       0      637,770     32,986
+signoff_release             GDS         6bc5788       +1.462     0.000      +0.075     283       0      637,770     32,986
 ==========================  ==========  ============  =========  =========  =========  ========  =====  ==========  =========
 
 Records:
@@ -57,3 +57,7 @@ Records:
 - ``views.rst``: the hand-off views and their read-back.
 - ``signoff_release.rst``: the recorded and the release sign-off of release
   1.0.
+- ``wire_power.rst``: wire length and power from the first recorded layout to
+  release 1.0, by net class and group, and the global router's overflow of
+  both (the overflow of ``signoff_full`` is that of its layout rebuilt from
+  ``e3baeb0``).
