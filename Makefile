@@ -122,7 +122,8 @@ signoff:
 	exit $$status
 
 ci: model lint signoff-function synth place place-faults equiv-placed equiv-fault early \
-    check-floorplan check-floorplan-fault scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault
+    check-floorplan check-floorplan-fault scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault \
+    eco-cases signoff-function-eco
 
 # ---- housekeeping -----------------------------------------------------------
 

@@ -82,11 +82,11 @@ the spare cells. Each finding is entered below in the same form.
 =====  ========  ===================================================  ============================================  ===========================================
 ID     Severity  Failing case                                         Fix                                           Cover
 =====  ========  ===================================================  ============================================  ===========================================
-E1     high      The clamp event taken at the count's increment       The tap is the gate of the last prefetch      ``test=clamp_saturate`` on the
+E1     high      The clamp event taken at the count's increment       The tap is the gate of the last prefetch      ``test=reset_apb`` (clamp_saturate) on the
                  enable, which holds the saturation compare, stays    stage and the range decode, ahead of the      patched RTL; sign-off equiv and rtl on the
                  low after 255, so the flag is never set again.       compare; the ECO script checks its cells.     ECO netlist
-E2     high      The revision NAND's inputs were not named; active    Inputs named: ``paddr[5:4,1]`` = 0 and        ``test=revision`` (ID and
-                 high decodes of addresses 0 and 1 give bit 4 at      ``paddr[3:2]`` = 0, active high; the NAND     CONFIG); ``test=apb``; sign-off equiv
+E2     high      The revision NAND's inputs were not named; active    Inputs named: ``paddr[5:4,1]`` = 0 and        ``test=apb`` (revision: ID and
+                 high decodes of addresses 0 and 1 give bit 4 at      ``paddr[3:2]`` = 0, active high; the NAND     CONFIG); sign-off equiv
                  every address, others read ID as 0x41.               replaces the address 0 term of bit 4.
 E3     high      A spare flop on a gated or other branch misses a     The clocks have no gating; the ECO script     ECO record (clock net and root of each
                  snapshot edge, so one event sets the flag twice or   takes a flop only where its clock traces to   flop); sign-off clocks and slack
@@ -94,19 +94,19 @@ E3     high      A spare flop on a gated or other branch misses a     The clocks
 E4     medium    The plan said the functional tests cover the         Specification 18.3 states the test gap and    None: a stated gap of the release 1.1 test
                  faults that scan leaves; testbench cases are not     that test generation takes the two flops as   program
                  tester patterns.                                     unknown sources.
-E5     medium    The first snapshot after ``presetn`` cannot be       Interface 4 gives the window: never flagged   ``test=clamp_presetn`` (clamps in
+E5     medium    The first snapshot after ``presetn`` cannot be       Interface 4 gives the window: never flagged   ``test=reset_apb`` (clamp_presetn: clamps in
                  seen at the pins, so a clamp shortly after the       under 80 ns after the release, always from    reset and just after it)
                  release has no defined outcome.                      200 ns; the flag rises at a ``pclk`` edge.
-E6     medium    ``presetn`` between a snapshot that carries an       Interface 4: ``presetn`` clears the flag      ``test=clamp_reset``
+E6     medium    ``presetn`` between a snapshot that carries an       Interface 4: ``presetn`` clears the flag      ``test=reset_apb`` (clamp_reset)
                  event and its capture: the text did not say          and drops events not yet mirrored.
                  whether the event survives.
 E7     medium    A core reset just before a snapshot edge could       No change: the core reset asserts at a        ``test=reset_core`` phase sweep;
-                 clear the count without ``reset_seen``, so the       ``clk_core`` edge and lasts 200 ns, so        ``test=clamp_reset``
+                 clear the count without ``reset_seen``, so the       ``clk_core`` edge and lasts 200 ns, so        ``test=reset_apb`` (clamp_reset)
                  release 1.0 term would set the flag.                 ``reset_seen`` samples it (18.1).
-E8     low       The order-of-events row said the flag stays set      Row reworded: a clearing write in the cycle   ``test=clamp_race``
+E8     low       The order-of-events row said the flag stays set      Row reworded: a clearing write in the cycle   ``test=reset_apb`` (clamp_race)
                  for the second capture after ``presetn``, which      in which a clamp event sets the flag.
                  ``mirror_valid`` blocks.
-E9     low       A clamp in the cycle in which a core reset           The core reset asserts at an edge, and an     ``test=clamp_reset``
+E9     low       A clamp in the cycle in which a core reset           The core reset asserts at an edge, and an     ``test=reset_apb`` (clamp_reset)
                  asserts had no defined outcome.                      event in the cycle before it belongs to
                                                                       that interval (18.1).
 =====  ========  ===================================================  ============================================  ===========================================

@@ -34,9 +34,10 @@ $(ECO_DIR)/sources.stamp: $(ECO_PATCHES) $(ECO_PATCHED)
 	done
 	touch $@
 
-$(ECO_DESIGN): $(ECO_DIR)/sources.stamp design.json eco/bench_runs.txt eco/eco_design.py
-	python3 eco/eco_design.py --design design.json --sources $(ECO_SOURCES) --patched $(ECO_PATCHED) \
-	    --runs eco/bench_runs.txt --out $@
+# Release 1.1 keeps the twelve runs of release 1.0, and its apb and
+# reset_apb runs hold the new cases
+$(ECO_DESIGN): $(ECO_DIR)/sources.stamp design.json eco/eco_design.py
+	python3 eco/eco_design.py --design design.json --sources $(ECO_SOURCES) --patched $(ECO_PATCHED) --out $@
 
 $(ECO_SYNTH): $(ECO_DIR)/sources.stamp $(SYNTH_INPUTS)
 	$(call synthesize,$(ECO_DIR)/synth,5,$(ECO_RTL_FILES))
@@ -152,7 +153,7 @@ ECO_BENCH_FILES = $(foreach file,$(BENCH_FILES),$(if $(filter $(file),$(ECO_PATC
 
 .PHONY: eco-cases
 
-eco-cases: $(ECO_DIR)/sources.stamp build/models/cells.v
+eco-cases: $(ECO_DIR)/sources.stamp build/models/cells.v eco/case_runs.txt
 	@mkdir -p $(ECO_BENCH_DIR)
 	@failed=0; \
 	while read -r plusargs; do \
@@ -169,7 +170,7 @@ eco-cases: $(ECO_DIR)/sources.stamp build/models/cells.v
 	        echo "$$verdict  $$release  $$plusargs  $$(grep -m1 'BENCH FAIL' $$log | cut -c1-120)"; \
 	        if { [ $$release = 1.0 ] && [ $$verdict = PASS ]; } || { [ $$release = 1.1 ] && [ $$verdict = FAIL ]; }; then failed=1; fi; \
 	    done; \
-	done < eco/bench_runs.txt; \
+	done < eco/case_runs.txt; \
 	exit $$failed
 
 # ---- hand-off views ---------------------------------------------------------------

@@ -14,7 +14,7 @@ def arguments():
     parser.add_argument("--design", required=True, help="design description of the frozen release")
     parser.add_argument("--sources", required=True, help="folder that holds the patched rtl/ and tb/")
     parser.add_argument("--patched", nargs="+", required=True, help="files that the patches change")
-    parser.add_argument("--runs", required=True, help="extra bench runs, one plusargs line each")
+    parser.add_argument("--runs", help="extra bench runs, one plusargs line each")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
 
@@ -36,10 +36,12 @@ def main():
     design["files"] = [moved(name) for name in design["files"]]
     design["bench"]["files"] = [moved(name) for name in design["bench"]["files"]]
 
-    runs = [line.strip() for line in Path(args.runs).read_text().splitlines()
-            if line.strip() and not line.startswith("#")]
-    if not runs:
-        sys.exit(f"eco_design: {args.runs} lists no run")
+    runs = []
+    if args.runs:
+        if not Path(args.runs).is_file():
+            sys.exit(f"eco_design: {args.runs} is missing")
+        runs = [line.strip() for line in Path(args.runs).read_text().splitlines()
+                if line.strip() and not line.startswith("#")]
     design["bench"]["plusargs"] += runs
 
     Path(args.out).write_text(json.dumps(design, indent=2) + "\n")

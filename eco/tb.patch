@@ -45,7 +45,7 @@
      for (int address = 0; address <= REG_LAST; address++)
        apb_expect(6'(address), expected[address], 8'hFF, what);
    endtask
-@@ -1502,6 +1504,382 @@
+@@ -1502,6 +1504,405 @@
    endtask
  
    // ==========================================================================
@@ -424,21 +424,59 @@
 +    wait_idle(2.0e5, "revision: short_blocks");
 +  endtask
 +
++  // --------------------------------------------------------------------------
++  // Clamp cases in one run
++  // --------------------------------------------------------------------------
++
++  // Each case expects the chip as a run finds it, so a full reset and the
++  // model clear come first, and every register must read its reset value.
++  task automatic fresh_start(string what);
++    reset_pulse(1'b1, 1'b1, 1'b1, 300.0);
++    wait_clear();
++    check_reset_values({what, ": after a full reset"});
++  endtask
++
++  task automatic run_clamp_cases();
++    fresh_start("saturation");
++    run_clamp_saturate();
++    fresh_start("resets");
++    run_clamp_reset();
++    fresh_start("presetn");
++    run_clamp_presetn();
++    fresh_start("race");
++    run_clamp_race();
++  endtask
++
 +  // ==========================================================================
    // Main
    // ==========================================================================
  
-@@ -1528,6 +1906,8 @@
+@@ -1528,6 +1929,8 @@
        "symbols":      watchdog_limit = 4.0e7;
        "workload":     watchdog_limit = 5.0e6;
        "backpressure": watchdog_limit = 6.0e6;
-+      "clamp_saturate", "clamp_reset", "clamp_presetn", "clamp_race":
++      "reset_apb", "clamp_saturate", "clamp_reset", "clamp_presetn", "clamp_race":
 +                      watchdog_limit = 1.0e7;
        default:        watchdog_limit = 3.0e6;
      endcase
  
-@@ -1556,6 +1936,11 @@
-       "apb":          run_apb();
+@@ -1549,13 +1952,24 @@
+       "backpressure": run_backpressure();
+       "reset_core":   run_reset_core();
+       "reset_if":     run_reset_if();
+-      "reset_apb":    run_reset_apb();
++      "reset_apb": begin
++        run_reset_apb();
++        run_clamp_cases();
++      end
+       "reset_min":    run_reset_min();
+       "blocks":       run_blocks();
+       "symbols":      run_symbols();
+-      "apb":          run_apb();
++      "apb": begin
++        run_apb();
++        run_revision();
++      end
        "mbist":        run_mbist();
        "mbist_fault":  run_mbist();
 +      "clamp_saturate": run_clamp_saturate();

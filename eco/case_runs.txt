@@ -1,4 +1,4 @@
-# Bench runs of release 1.1, one plusargs line each, added to the design's runs
+# Release 1.1 cases, one plusargs line each, for eco-cases
 +test=clamp_saturate +seed=13
 +test=clamp_race +seed=14
 +test=clamp_reset +seed=15
