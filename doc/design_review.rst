@@ -114,7 +114,8 @@ E9     low       A clamp in the cycle in which a core reset           The core r
 4. Status
 =========
 
-The table gives where each finding stands on the routed chip of release 1.0.
+The table gives where each finding stands on the routed chip of release 1.0,
+and for the E rows on that of release 1.1.
 A finding is closed when its covering test or run has passed.
 
 =====  ======  ======================================================================
@@ -141,4 +142,17 @@ S1     closed  ``test=backpressure`` and ``test=blocks`` pass
 S2     closed  model double_byte case and ``test=symbols`` pass
 S3     closed  ``test=mbist`` passes; sign-off crossings pass
 S4     closed  ``test=reset_core`` passes with the phase sweep
+E1     closed  ``test=reset_apb`` (clamp_saturate) passes on 1.1 and fails on 1.0;
+               sign-off equiv and rtl pass on the 1.1 netlist
+E2     closed  ``test=apb`` (revision) passes; reset-from-X on the 1.1 netlist reads
+               ID 0x51 and CONFIG 0x15
+E3     closed  both flops on ``clk_core`` leaves traced to the pad; sign-off clocks
+               and slack pass on 1.1
+E4     open    a stated gap: no tester pattern covers the two non-scan flops
+E5     closed  ``test=reset_apb`` (clamp_presetn) passes on 1.1
+E6     closed  ``test=reset_apb`` (clamp_reset) passes on 1.1
+E7     closed  ``test=reset_core`` and ``test=reset_apb`` (clamp_reset) pass on 1.1
+E8     closed  ``test=reset_apb`` (clamp_race): a clear before, in and after the set
+               cycle leaves 1, 1 and 0
+E9     closed  ``test=reset_apb`` (clamp_reset) passes on 1.1
 =====  ======  ======================================================================
