@@ -198,7 +198,17 @@ every output known after reset. Mutants and coverage on the patched RTL kept
 release 1.0's figures (26 of 30 and 15 of 20 caught, 99.8% of lines and 99.3%
 of branches).
 
-7. Not checked
+7. Views
+========
+
+``make eco-views`` built the 16 hand-off views of release 1.1 into
+``build/eco/views`` and read each back: ``views: 24 read-backs, 16 views,
+PASS`` (4 minutes). The simulation view ran the patched ``+test=apb``, which
+holds the revision case, to BENCH PASS in 9 s, and the LVS view matched the
+database of the 1.1 sign-off run (189,368 instances, 495,356 connections,
+none apart).
+
+8. Not checked
 ==============
 
 - Scan does not reach the faults of the two non-scan flops and the gates that
