@@ -13,3 +13,17 @@ aubisque,setup_slack_ns,1.4618
 aubisque,synth_cells,23488
 aubisque,timed_endpoints,47053
 aubisque,wire_length_um,2.92295e+06
+aubisque-eco,bench_qualities_per_us,17.115
+aubisque-eco,cell_area_um2,637767
+aubisque-eco,core_area_um2,5.28191e+06
+aubisque-eco,die_area_um2,9.51722e+06
+aubisque-eco,excepted_endpoints,7501
+aubisque-eco,exceptions,24
+aubisque-eco,hold_slack_ns,0.0744
+aubisque-eco,max_delays_ns,9.708
+aubisque-eco,period_ns,9.708
+aubisque-eco,power_mw,125.416
+aubisque-eco,setup_slack_ns,1.46213
+aubisque-eco,synth_cells,23421
+aubisque-eco,timed_endpoints,47077
+aubisque-eco,wire_length_um,2.92471e+06
