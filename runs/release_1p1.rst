@@ -32,6 +32,9 @@ extra rules, 1.1 GDS        6b6234b   0 markers in 863 rules with density, 5,179
 strict antenna, 1.1 GDS     6b6234b   0 nets over a ratio of 200
 ``--record`` on r10         92f6ca2   30 checks passed, design failed: 17 bench runs, at most
                                       12 (section 6)
+``--record`` on r10         3edca0c   SIGNOFF PASS, 31 checks; figures written to
+                                      ``signoff.csv`` (commit ``5619a8d``)
+``--release`` on r10        5619a8d   RELEASE_RESULT
 ==========================  ========  =========================================================
 
 2. Taps and spare cells

@@ -31,6 +31,7 @@ layout_trials l7            routed      uncommitted   +1.583     0.000      +0.0
 layout_trials l8            routed      844b470       +1.282     0.000      +0.071     n/r       n/r    n/r         32,101
 make signoff r2             GDS         2b62ca7       +1.487     0.000      +0.062     n/r       0      631,160     n/r
 signoff_release             GDS         6bc5788       +1.462     0.000      +0.075     283       0      637,770     32,986
+release_1p1 record          GDS         3edca0c       +1.462     0.000      +0.074     +0        0      637,770     32,986
 ==========================  ==========  ============  =========  =========  =========  ========  =====  ==========  =========
 
 Records:
@@ -57,6 +58,9 @@ Records:
 - ``views.rst``: the hand-off views and their read-back.
 - ``signoff_release.rst``: the recorded and the release sign-off of release
   1.0.
+- ``release_1p1.rst``: the release 1.1 change on the routed release 1.0
+  layout (its overflow is the 283 tracks of 1.0, to which the change's
+  incremental route added none, given as +0).
 - ``wire_power.rst``: wire length and power from the first recorded layout to
   release 1.0, by net class and group, and the global router's overflow of
   both (the overflow of ``signoff_full`` is that of its layout rebuilt from
