@@ -34,7 +34,7 @@ strict antenna, 1.1 GDS     6b6234b   0 nets over a ratio of 200
                                       12 (section 6)
 ``--record`` on r10         3edca0c   SIGNOFF PASS, 31 checks; figures written to
                                       ``signoff.csv`` (commit ``5619a8d``)
-``--release`` on r10        5619a8d   RELEASE_RESULT
+``--release`` on r10        5619a8d   SIGNOFF PASS, 32 checks, record compared
 ==========================  ========  =========================================================
 
 2. Taps and spare cells
