@@ -43,6 +43,7 @@ include tools/tools.mk
 include scripts/testability.mk
 include flow/views.mk
 include eco/eco.mk
+include flow/r12.mk
 
 .PHONY: ci model lint synth synth-models4 equiv equiv-placed equiv-fault early signoff-function bench signoff clean
 

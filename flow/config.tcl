@@ -33,6 +33,9 @@ set keepout_fraction  0.1
 # ---- placement and scan ----------------------------------------------------
 
 set place_density     0.62
+# Release 1.0 drops the buffers of the placer's own timing repair (1 keeps them)
+set place_keep_repair 0
+set place_options     {}
 set scan_chains       8
 
 # ---- clock tree ------------------------------------------------------------
@@ -50,6 +53,13 @@ set sram_clock_lead   0.7
 set sram_clock_buffer sg13g2_buf_4
 set sram_branch_step  700.0
 set sram_branch_cell  sg13g2_buf_16
+# A branch's short lead is made up on its pin registers' leaves: in release
+# 1.0 a buffer a leaf and a try, with a delay cell behind it for more than
+# 0.15 ns ("buffer"), or one delay cell a leaf, resized by later tries ("delay")
+set sram_leaf_cells   buffer
+# Lead that the trim stage sets on the routed database at the slow corner,
+# where a release's layout runs it (release 1.0 does not)
+set sram_trim_aim     0.9
 
 # ---- timing repair ---------------------------------------------------------
 
@@ -71,6 +81,8 @@ set spare_load_cost  40.0
 
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin    20
+# The final global route's tightest area is printed where this is set
+set route_area_report 0
 set sram_diode_reach  100.0
 set decap_cells       {sg13g2_decap_8 sg13g2_decap_4}
 set fill_cells        {sg13g2_fill_2 sg13g2_fill_1}
@@ -82,3 +94,12 @@ set eco_rounds        3
 # read 30 to 80 ps more hold slack than extraction at the SRAM pins. A
 # round of repair runs below this margin.
 set eco_hold_margin   0.08
+
+# ---- release settings --------------------------------------------------------
+
+# The values above are release 1.0's. A later release's layout reads its own
+# file after them, named by LAYOUT_SETTINGS, so that no change made for it
+# reaches the release 1.0 layout.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}

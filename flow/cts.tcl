@@ -338,7 +338,54 @@ foreach branch $built {
     set lead [branch_lead $sram $pins $registers]
     set miss [expr {$lead - $sram_clock_lead}]
     if {abs($miss) < $lead_tolerance || $try == 4} break
-    if {$miss > 0} {
+    if {$sram_leaf_cells eq "delay" && ($miss < 0 || [info exists leaf_delay($name)])} {
+      # One delay cell a leaf for the whole shortfall, resized by a later
+      # try in either direction rather than stacked
+      if {![info exists leaf_delay($name)]} {
+        lassign [delay_cell [expr {-$miss}]] master leaf_delay($name)
+        set leaves {}
+        foreach inst $registers {
+          dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [iterm_pin [$inst findITerm CLK]]
+        }
+        set leaf 0
+        set leaf_cells($name) {}
+        dict for {net loads} $leaves {
+          insert_buffer -buffer_cell $master -load_pins $loads \
+            -buffer_name ${name}_late_$leaf -net_name ${name}_late_${leaf}_net
+          incr leaf
+        }
+        foreach inst [$block getInsts] {
+          if {[string match ${name}_late_* [$inst getName]]} { lappend leaf_cells($name) [$inst getName] }
+        }
+        set first_cells $leaf_cells($name)
+      } else {
+        # Past the slowest cell a second layer of cells takes the rest
+        set wanted [expr {$leaf_delay($name) - $miss}]
+        if {$wanted > 0.75 && ![info exists leaf_layer($name)]} {
+          set leaf_layer($name) 1
+          lassign [delay_cell [expr {$wanted - $leaf_delay($name)}]] master leaf_delay($name)
+          set leaf_cells($name) {}
+          set leaf 0
+          foreach cell $first_cells {
+            set loads [get_pins -of_objects [get_nets -of_objects [get_pins $cell/X]] -filter "direction == input"]
+            insert_buffer -buffer_cell $master -load_pins $loads \
+              -buffer_name ${name}_late2_$leaf -net_name ${name}_late2_${leaf}_net
+            incr leaf
+          }
+          foreach inst [$block getInsts] {
+            if {[string match ${name}_late2_* [$inst getName]]} { lappend leaf_cells($name) [$inst getName] }
+          }
+        } else {
+          lassign [delay_cell $wanted] master delay
+          if {$delay == $leaf_delay($name)} break
+          set leaf_delay($name) $delay
+          foreach cell $leaf_cells($name) {
+            [$block findInst $cell] swapMaster [$db findMaster $master]
+          }
+        }
+      }
+      puts [format "cts: %s try %d, lead %.3f ns, leaf cells %s" $name $try $lead $master]
+    } elseif {$miss > 0} {
       set buffer [delay_input $buffer [lindex [delay_cell $miss] 0] ${name}_delay$try]
     } else {
       # The leaf buffer alone gives about a tenth of a nanosecond

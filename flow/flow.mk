@@ -14,6 +14,11 @@ PROCMON_DIR    ?= build/procmon
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PLACED_NETLIST ?= $(LAYOUT_DIR)/aubisque_placed.v
+# A later release's settings file, read after flow/config.tcl (empty for
+# release 1.0), and the stage whose routed database the repair rounds start
+# from: 5_trim where the SRAM clock leads are set again after routing
+LAYOUT_SETTINGS ?=
+ROUTED_STAGE   ?= 5_route
 
 PROCMON_SIDE   := $(shell printf 'source flow/config.tcl\nputs [expr {round($$core_side * sqrt($$keepout_fraction))}]\n' | tclsh)
 PROCMON_VIEWS  := $(PROCMON_DIR)/aubisque_procmon.lef \
@@ -21,10 +26,11 @@ PROCMON_VIEWS  := $(PROCMON_DIR)/aubisque_procmon.lef \
 
 LAYOUT_ENV      = NETLIST=$(LAYOUT_NETLIST) SDC_FUNC=$(LAYOUT_SDC) PADS_CSV=$(LAYOUT_PADS) \
                   PROCMON_DIR=$(PROCMON_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
-                  LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS)
-FLOW_COMMON     = flow/config.tcl flow/setup.tcl
+                  LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
+                  ROUTED_DB=$(LAYOUT_DIR)/$(ROUTED_STAGE).odb
+FLOW_COMMON     = flow/config.tcl flow/setup.tcl $(LAYOUT_SETTINGS)
 
-.PHONY: floorplan pdn place cts spares route eco finish layout picture \
+.PHONY: floorplan pdn place cts spares route trim eco finish layout picture \
         check-floorplan check-floorplan-fault place-faults
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -33,6 +39,7 @@ place:     $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/aubisque_placed.png
 spares:    $(LAYOUT_DIR)/3_spares.odb
 cts:       $(LAYOUT_DIR)/4_cts.odb
 route:     $(LAYOUT_DIR)/5_route.odb
+trim:      $(LAYOUT_DIR)/5_trim.odb
 eco:       $(LAYOUT_DIR)/6_eco.odb
 finish:    $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/aubisque_final.png
 layout:    finish
@@ -93,8 +100,12 @@ $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def &: \
     $(LAYOUT_DIR)/4_cts.odb flow/route.tcl $(FLOW_TIMED)
 	$(call run_stage,$(PNR),flow/route.tcl,5_route)
 
+$(LAYOUT_DIR)/5_trim.odb $(LAYOUT_DIR)/5_trim.def &: \
+    $(LAYOUT_DIR)/5_route.odb flow/trim.tcl $(FLOW_TIMED)
+	$(call run_stage,$(PNR),flow/trim.tcl,5_trim)
+
 $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.def &: \
-    $(LAYOUT_DIR)/5_route.odb flow/eco.tcl $(FLOW_TIMED)
+    $(LAYOUT_DIR)/$(ROUTED_STAGE).odb flow/eco.tcl $(FLOW_TIMED)
 	$(call run_stage,$(PNR),flow/eco.tcl,6_eco)
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_logic.v \

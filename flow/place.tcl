@@ -25,10 +25,16 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set scan_tails [get_cells -hierarchical *u_scan_tail*]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $scan_tails -filter "direction == output"]]
 
-# Timing weights the nets, but the placer's own buffering stays out of the
-# netlist: it strung thousands of buffers along the reset nets, which repair
-# after placement drives with far fewer.
-global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+# Timing weights the nets. In release 1.0 the placer's own buffering stays
+# out of the netlist: it strung thousands of buffers along the reset nets,
+# which repair after placement drives with far fewer. Without those buffers
+# each timing pass sees the unrepaired slack and spreads the failing paths'
+# nets, so a later release keeps them (place_keep_repair).
+if {$place_keep_repair} {
+  global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
+} else {
+  global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+}
 
 # ---- scan chains -----------------------------------------------------------
 

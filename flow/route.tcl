@@ -102,7 +102,8 @@ repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(LAYOUT_DIR)/5_congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $::env(LAYOUT_DIR)/5_congestion_repaired.rpt \
+  {*}[expr {$route_area_report ? "-verbose" : ""}]
 
 estimate_parasitics -global_routing
 report_stage_timing repaired_global_route

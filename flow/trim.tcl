@@ -1,0 +1,280 @@
+# ============================================================================
+# trim.tcl : SRAM clock leads set again on the routed database
+# ============================================================================
+
+# The tree stage sets each SRAM branch's lead on placement parasitics, and
+# routing moves it by up to a quarter nanosecond. This stage times the
+# routed database on its global routes at the slow corner, as the clock
+# report does, and brings each branch's lead to the aim by the delay cell
+# ahead of the branch's last buffer: it resizes the cell, or puts one there,
+# or, for a lead that is short, takes a step off the cell or resizes the
+# delay cells of the pin registers' leaves. Only the changed cells move, and
+# only their nets are routed again. Hold repair then starts from here.
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/config.tcl
+read_db $::env(LAYOUT_DIR)/5_route.odb
+source $flow_dir/setup.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/timing.tcl
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# Delay cells by their delay at the slow corner behind a light load, the
+# figures of the tree stage; the loop below measures what each one gives.
+set trim_cells {sg13g2_buf_1 0.09 sg13g2_dlygate4sd1_1 0.30 sg13g2_dlygate4sd2_1 0.37 sg13g2_dlygate4sd3_1 0.70}
+set trim_tolerance 0.05
+set trim_rounds    3
+
+proc cell_delay {master} {
+  if {[dict exists $::trim_cells $master]} {
+    return [dict get $::trim_cells $master]
+  }
+  return 0.0
+}
+
+proc nearest_cell {wanted} {
+  set best ""
+  dict for {master delay} $::trim_cells {
+    if {$best eq "" || abs($delay - $wanted) < abs([cell_delay $best] - $wanted)} {
+      set best $master
+    }
+  }
+  return $best
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "trim: [$net getName] has no driver"
+}
+
+proc is_flop {inst} {
+  expr {[$inst findITerm CLK] ne "NULL" && ![string match RM_IHPSG13_* [[$inst getMaster] getName]]}
+}
+
+# ---- branches -------------------------------------------------------------------
+
+# A branch is the buffer that drives an SRAM's clock pins on one clock, with
+# the pin registers of those ports: the registers that start the paths into
+# the ports' inputs, as the clock report counts them.
+proc branches {} {
+  set found {}
+  foreach sram [$::block getInsts] {
+    if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} continue
+    set sram_name [string map {\\ ""} [$sram getName]]
+    set by_buffer {}
+    foreach port {A B} {
+      set iterm  [$sram findITerm ${port}_CLK]
+      set buffer [[net_driver [$iterm getNet]] getInst]
+      set inputs {}
+      foreach pin [get_pins $sram_name/${port}_*] {
+        if {[get_property $pin direction] eq "input" && ![string match *CLK [get_full_name $pin]]} {
+          lappend inputs $pin
+        }
+      }
+      set registers {}
+      foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_property $start is_port]} continue
+        set inst [$::block findInst [get_full_name [get_cells -of_objects $start]]]
+        if {$inst eq "NULL" || ![is_flop $inst]} continue
+        set clock_net [[$inst findITerm CLK] getNet]
+        lappend registers [get_pins [get_full_name [get_cells -of_objects $start]]/CLK]
+      }
+      dict lappend by_buffer [$buffer getName] [list $sram_name/${port}_CLK [lsort -unique $registers]]
+    }
+    dict for {buffer ports} $by_buffer {
+      lappend found [list $buffer $ports]
+    }
+  }
+  return $found
+}
+
+# Lead of each port of a branch over the mean clock of its pin registers
+proc port_leads {ports} {
+  set leads {}
+  foreach port $ports {
+    lassign $port clock_pin registers
+    set registers_at [lindex [arrival_spread $registers slow] 0]
+    lappend leads [expr {$registers_at - [clock_arrival [get_pins $clock_pin] slow]}]
+  }
+  return $leads
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# The delay cell right ahead of a branch's last buffer, or NULL
+proc branch_delay_cell {buffer} {
+  set driver [[net_driver [[$buffer findITerm A] getNet]] getInst]
+  if {[dict exists $::trim_cells [[$driver getMaster] getName]] && [string match *_branch* [$driver getName]]} {
+    return $driver
+  }
+  return NULL
+}
+
+# The delay cells that the tree stage put on the leaves of a branch's pin
+# registers, named after the branch
+proc leaf_cells {buffer} {
+  set first {}
+  set second {}
+  foreach inst [$::block getInsts] {
+    if {[string match [$buffer getName]_late_* [$inst getName]]} {
+      lappend first $inst
+    } elseif {[string match [$buffer getName]_late2_* [$inst getName]]} {
+      lappend second $inst
+    }
+  }
+  expr {[llength $second] ? $second : $first}
+}
+
+proc add_delay {buffer master name} {
+  set input [$buffer findITerm A]
+  set net   [$input getNet]
+  lassign [$buffer getLocation] x y
+  set cell  [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  $buffer setDoNotTouch 0
+  $input disconnect
+  [$cell findITerm A] connect $net
+  set delayed [odb::dbNet_create $::block ${name}_net]
+  $delayed setSigType CLOCK
+  [$cell findITerm X] connect $delayed
+  $input connect $delayed
+  $buffer setDoNotTouch 1
+  $cell setDoNotTouch 1
+  return $cell
+}
+
+# ============================================================================
+# Rounds
+# ============================================================================
+
+estimate_parasitics -global_routing
+set found [branches]
+foreach branch $found {
+  lassign $branch buffer ports
+  set leads [port_leads $ports]
+  puts [format "trim: %-32s before %s" $buffer [join [lmap lead $leads { format %.3f $lead }] " "]]
+}
+
+set changed_any 0
+for {set round 1} {$round <= $trim_rounds} {incr round} {
+  set edits {}
+  foreach branch $found {
+    lassign $branch buffer_name ports
+    set buffer [$block findInst $buffer_name]
+    set lead   [mean [port_leads $ports]]
+    set change [expr {$lead - $sram_trim_aim}]
+    if {abs($change) < $trim_tolerance} continue
+    set cell [branch_delay_cell $buffer]
+    if {$change > 0} {
+      # Too much lead: more delay in the branch
+      if {$cell eq "NULL"} {
+        lappend edits [list add $buffer [nearest_cell $change] $change]
+      } else {
+        set master [nearest_cell [expr {[cell_delay [[$cell getMaster] getName]] + $change}]]
+        if {$master ne [[$cell getMaster] getName]} {
+          lappend edits [list resize $cell $master $change]
+        }
+      }
+    } else {
+      # Too little: less delay in the branch, or more on the leaves
+      if {$cell ne "NULL" && [cell_delay [[$cell getMaster] getName]] > 0.0} {
+        set master [nearest_cell [expr {[cell_delay [[$cell getMaster] getName]] + $change}]]
+        if {$master ne [[$cell getMaster] getName]} {
+          lappend edits [list resize $cell $master $change]
+          continue
+        }
+      }
+      set leaves [leaf_cells $buffer]
+      if {[llength $leaves]} {
+        set master [nearest_cell [expr {[cell_delay [[[lindex $leaves 0] getMaster] getName]] - $change}]]
+        if {$master ne [[[lindex $leaves 0] getMaster] getName]} {
+          foreach leaf $leaves {
+            lappend edits [list resize $leaf $master $change]
+          }
+          continue
+        }
+      }
+      puts [format "trim: %s leads by %.3f ns and has no cell to take delay from" $buffer_name $lead]
+    }
+  }
+  if {![llength $edits]} {
+    puts "trim: round $round has nothing to change"
+    break
+  }
+
+  if {!$changed_any} {
+    remove_fillers
+  }
+  set changed_any 1
+  global_route -start_incremental
+  set moved {}
+  set resized {}
+  set index 0
+  foreach edit $edits {
+    lassign $edit kind inst master change
+    if {$kind eq "add"} {
+      lappend moved [add_delay $inst $master [$inst getName]_trim${round}_$index]
+      puts [format "trim: round %d puts %s ahead of %s for %+.3f ns" $round $master [$inst getName] $change]
+    } else {
+      regsub {_late2?_\d+$} [$inst getName] {} branch
+      dict incr resized "$branch [[$inst getMaster] getName] $master $change"
+      $inst setDoNotTouch 0
+      $inst swapMaster [$db findMaster $master]
+      $inst setDoNotTouch 1
+      lappend moved $inst
+    }
+    incr index
+  }
+  dict for {key count} $resized {
+    lassign $key branch from to change
+    puts [format "trim: round %d makes %d cells of %s from %s to %s for %+.3f ns" $round $count $branch $from $to $change]
+  }
+
+  # Every other cell is locked while the legalizer runs
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $moved $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+foreach branch $found {
+  lassign $branch buffer ports
+  set leads [port_leads $ports]
+  puts [format "trim: %-32s after  %s" $buffer [join [lmap lead $leads { format %.3f $lead }] " "]]
+}
+
+if {$changed_any} {
+  filler_placement -prefix FILL_ [concat $decap_cells $fill_cells]
+  global_connect
+  detailed_route -output_drc $::env(LAYOUT_DIR)/5_trim_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_placement
+
+write_db  $::env(LAYOUT_DIR)/5_trim.odb
+write_def $::env(LAYOUT_DIR)/5_trim.def
+report_stage_timing trim
