@@ -49,12 +49,13 @@ PAD_LIB        = $(filter %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS))
 EQUIV_LIBS     = $(filter-out $(PAD_LIB),$(SLOW_LIBS))
 EQUIV_LIBERTY  = $(subst $(space),$(comma) ,$(patsubst %,'%',$(EQUIV_LIBS) in/procmon.lib))
 
-# $(1) job, $(2) netlist, $(3) inputs held constant
+# $(1) job, $(2) netlist, $(3) inputs held constant, and optionally $(4) the
+# synthesis folder whose stages are proved on the way and $(5) the sources
 define prove
 rm -rf $(EQUIV_DIR)/$(1)
 mkdir -p $(EQUIV_DIR)/$(1)/in
 cp $(2) $(EQUIV_DIR)/$(1)/in/aubisque.v
-cp -r build/synth/stages $(EQUIV_DIR)/$(1)/in/stages
+cp -r $(if $(4),$(4),build/synth)/stages $(EQUIV_DIR)/$(1)/in/stages
 cp $(PROCMON_LIB) $(EQUIV_DIR)/$(1)/in/procmon.lib
 
 $(SYNTH) models --lib $(PAD_LIB) -o $(EQUIV_DIR)/$(1)/pad_models.v > $(EQUIV_DIR)/$(1)/pads.log 2>&1
@@ -65,7 +66,7 @@ for stage in $(EQUIV_DIR)/$(1)/in/stages/*.v; do \
 
 $(SYNTH) ref --top aubisque --all-boxes $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_DIR)/$(1)/in/procmon.lib) \
     --findings $(EQUIV_DIR)/$(1)/in/reference.findings -o $(EQUIV_DIR)/$(1)/in/reference.v \
-    $(EQUIV_DIR)/$(1)/in/pads.v $(EQUIV_DIR)/$(1)/in/supplies.v $(RTL_FILES) \
+    $(EQUIV_DIR)/$(1)/in/pads.v $(EQUIV_DIR)/$(1)/in/supplies.v $(if $(5),$(5),$(RTL_FILES)) \
     > $(EQUIV_DIR)/$(1)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/$(1)/reference.log; exit 1; }
 
 sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@CONSTANTS@|$(3)|" tools/eqcheck.yaml > $(EQUIV_DIR)/$(1)/job.yaml
@@ -84,6 +85,10 @@ build/eqcheck/placed/verdict.txt: $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/eqche
 
 # The proved job again, with one NAND of the netlist turned into a NOR; the
 # check must refuse it
+# Release 1.2's placed netlist against the patched sources and their synthesis
+build/eqcheck/r12_placed/verdict.txt: $(R12_LAYOUT_DIR)/aubisque_placed.v $(ECO_SYNTH) tools/eqcheck.yaml
+	$(call prove,r12_placed,$(R12_LAYOUT_DIR)/aubisque_placed.v,{scan_en: 0$(comma) test_mode: 0},$(ECO_DIR)/synth,$(ECO_RTL_FILES))
+
 build/eqcheck/fault/verdict.txt: build/eqcheck/synth/verdict.txt
 	rm -rf $(EQUIV_DIR)/fault
 	cp -r $(EQUIV_DIR)/synth $(EQUIV_DIR)/fault
