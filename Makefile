@@ -44,6 +44,7 @@ include scripts/testability.mk
 include flow/views.mk
 include eco/eco.mk
 include flow/r12.mk
+include scripts/layout_targets.mk
 
 .PHONY: ci model lint synth synth-models4 equiv equiv-placed equiv-fault early signoff-function bench signoff clean
 
@@ -109,22 +110,37 @@ early: $(EARLY_INPUT)
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Both releases from the sources: the release 1.0 layout and GDS, the release
-# 1.1 change on it, then sign-off and the checks that sign-off does not make,
-# on each. Every step runs whatever the others find, and the target fails if
-# any failed.
+# The three releases from the sources: the release 1.0 layout and GDS, the
+# release 1.1 change on it and release 1.2 laid out again, then the three
+# sign-offs side by side, each in its own folder, with the checks that
+# sign-off does not make beside them. Release 1.1's timing check through its
+# new cells reads its sign-off's parasitics, so it runs last. Every step runs
+# whatever the others find, and the target fails if any failed.
+SIGNOFF_LOGS = build/signoff/logs
+
 signoff:
+	@echo "signoff: started $$(date -u +%H:%M:%S)"
 	$(MAKE) layout gds
 	$(MAKE) eco-sources eco-synth eco-layout eco-gds
-	@status=0; $(SIGNOFF) || status=$$?; \
+	$(MAKE) r12-gds
+	@echo "signoff: layouts done $$(date -u +%H:%M:%S)"
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(SIGNOFF) > $(SIGNOFF_LOGS)/aubisque.log 2>&1 & r10=$$!; \
+	$(SIGNOFF_ECO) > $(SIGNOFF_LOGS)/aubisque-eco.log 2>&1 & r11=$$!; \
+	signoff run $(R12_SIGNOFF) > $(SIGNOFF_LOGS)/aubisque-r12.log 2>&1 & r12=$$!; \
 	$(MAKE) own-checks check-floorplan || status=1; \
-	$(SIGNOFF_ECO) || status=$$?; \
+	$(MAKE) r12-own-checks || status=1; \
+	wait $$r10 || status=1; wait $$r11 || status=1; wait $$r12 || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	for log in aubisque aubisque-eco aubisque-r12; do \
+	    grep -E '^(FAIL|ERROR)  ' $(SIGNOFF_LOGS)/$$log.log; tail -n 1 $(SIGNOFF_LOGS)/$$log.log; \
+	done; \
+	echo "signoff: finished $$(date -u +%H:%M:%S)"; \
 	exit $$status
 
-ci: model lint signoff-function synth place place-faults equiv-placed equiv-fault early \
-    check-floorplan check-floorplan-fault scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault \
-    eco-cases signoff-function-eco
+# The function sign-off of release 1.0's sources, and of release 1.1's, which
+# release 1.2 shares; the release 1.1 cases; release 1.2 through placement
+ci: model lint signoff-function eco-cases signoff-function-eco r12-ci
 
 # ---- housekeeping -----------------------------------------------------------
 

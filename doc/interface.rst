@@ -109,6 +109,16 @@ is extended until the logic is ready. In ``func`` and ``bist`` the APB logic
 leaves reset within three ``pclk`` edges after ``presetn`` rises, and in
 ``test_mode`` at once.
 
+The slave samples ``paddr``, ``pwrite`` and ``pwdata`` only in the wait state,
+the last cycle with ``psel`` and ``penable`` high and ``pready`` low. A write
+takes effect at the rising ``pclk`` edge that ends the wait state, which is the
+edge at which ``pready`` rises. This is one edge before the edge that completes
+the transfer (``psel``, ``penable`` and ``pready`` high), so the register holds
+the new value in the cycle in which ``pready`` is high. A read samples its
+register at the same edge, and ``prdata`` returns the value held in the wait
+state. A read in the access after a write therefore returns the written value.
+Releases 1.0, 1.1 and 1.2 have the same access timing.
+
 3.4 Latency
 -----------
 
@@ -167,15 +177,18 @@ flagged. The first snapshot is taken between 80 ns and 200 ns after ``presetn``
 rises, so a clamp taken less than 80 ns after the release is never flagged and
 one taken 200 ns or more after it always is. ``presetn`` clears the flag and
 drops any clamp event that has not yet been mirrored. The flag rises at a
-``pclk`` edge, and a read whose access cycle follows that edge returns it. A
-set wins over a clearing write in the same ``pclk`` cycle (section 5). Release
-1.0 behaves differently (4.1).
+``pclk`` edge, and a read whose wait state follows that edge returns it. A
+clearing write acts at the edge that ends its wait state (3.3). A clamp event
+that sets the flag at that same edge wins over the write, so the flag stays 1
+and the event is kept (section 5). Release 1.0 sets the flag on fewer events
+(4.1), but decides a set and a clearing write at the same edge in the same way.
 
-Bits 1 and 2 of ``STATUS`` mirror the BIST pins. The process
-monitor counts the rising edges of its oscillator output over windows of 1,024
-``pclk`` cycles while ``CTRL`` bit 0 is 1, and the registers hold the count of
-the last complete window. The count is exact for oscillator outputs slower
-than half the ``pclk`` rate (12.5 MHz).
+Bits 1 and 2 of ``STATUS`` mirror the BIST pins, and a write leaves them
+unchanged. ``STATUS.clamp`` is therefore the only bit that both the core and a
+write can change. The process monitor counts the rising edges of its
+oscillator output over windows of 1,024 ``pclk`` cycles while ``CTRL`` bit 0 is
+1, and the registers hold the count of the last complete window. The count is
+exact for oscillator outputs slower than half the ``pclk`` rate (12.5 MHz).
 
 Addresses 0x0A to 0x3F are not mapped. An access there completes with
 ``pslverr`` high and ``prdata`` 0x00, and a write there changes nothing. A
@@ -185,9 +198,9 @@ write to a read-only register is ignored and completes without error.
 -------------
 
 ``CONFIG`` bits 7:4 give the revision of the design, so that a host can tell
-the releases apart. ``ID`` is 0x51 in both. The reset values of the table above
-are those of release 1.1 with five models; with four models ``CONFIG`` reads
-0x14 in release 1.1 and 0x04 in release 1.0.
+the releases apart. ``ID`` is 0x51 in every release. The reset values of the
+table above are those of releases 1.1 and 1.2 with five models. With four models
+``CONFIG`` reads 0x14 in releases 1.1 and 1.2 and 0x04 in release 1.0.
 
 =======  ==========  ================================================================
 Release  ``CONFIG``  ``STATUS.clamp``
@@ -198,11 +211,14 @@ Release  ``CONFIG``  ``STATUS.clamp``
                      the clamps of a snapshot interval that holds a core reset
 1.1      0x15        set by every clamp event taken after the first snapshot that
                      follows ``presetn``, as described above
+1.2      0x15        as in release 1.1
 =======  ==========  ================================================================
 
 Release 1.1 differs from release 1.0 in these two registers only. It is a
 metal-only change of the release 1.0 layout, built from spare cells (see the
-specification, section 18).
+specification, section 18). Release 1.2 has the logic and registers of release
+1.1 and is laid out again on all layers, on the same die with the same pads and
+pinout.
 
 5. Order of events on one resource
 ==================================
@@ -213,8 +229,9 @@ as follows.
 ================================================  =========================================================
 Requests that meet                                Outcome
 ================================================  =========================================================
-Write 1 to ``STATUS.clamp`` in the pclk cycle     The flag stays set, because the set wins.
-in which the flag is set by a clamp event
+Write 1 to ``STATUS.clamp`` whose wait state      The flag stays set and the event is kept, because the
+ends at the ``pclk`` edge at which a clamp event  set wins. The write clears only events set at earlier
+sets the flag                                     edges. An event at the next edge sets the flag again.
 Read of ``PROCMON_LO`` in the cycle in which a    The read returns the old window's low byte, and the
 window ends                                       shadow holds the old window's high byte.
 Read of a mirror while the core changes it        The order is free. The value is one of the snapshots

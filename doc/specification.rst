@@ -442,7 +442,11 @@ inserted wherever a chain passes from one clock tree to another. The first
 stage of every synchronizer is placed directly ahead of its own second stage,
 and a chain that would end on a first stage stops the flow. The spare flops are
 left out of the chains, and so are the two spare flops that release 1.1 puts to
-use (section 18.3).
+use (section 18.3). In release 1.2 the two flops that hold the clamp-seen bits
+(``clamp_seen`` and ``snapshot.clamp_seen``, on ``clk_core``) are flops of the
+synthesized netlist like any other. They are swapped for scan flops and
+stitched into the chains by location as described above, and ``scan_en``
+drives their multiplexer.
 
 In ``test_mode`` the ``clk_if`` and core resets come straight from their pads
 through a kit multiplexer, and the two APB reset synchronizers are bypassed, so
@@ -768,6 +772,12 @@ any-event gate are then untested too. The revision and qualify gates lie
 between scan flops and are tested by scan. The testbench's clamp cases check
 the logic of every new cell, but they are simulation cases, not tester
 patterns, so the release 1.1 test program has this gap.
+
+The gap is closed in release 1.2 and stays in release 1.1. In release 1.2 the
+two flops are ordinary scan flops in the chains (section 13.1), their load
+enable is logic in front of the functional input, and the gates of the
+clamp-seen logic lie between scan flops, so scan tests them as it tests the
+rest of the APB block.
 
 18.4 Wiring
 -----------

@@ -94,6 +94,8 @@ set eco_rounds        3
 # read 30 to 80 ps more hold slack than extraction at the SRAM pins. A
 # round of repair runs below this margin.
 set eco_hold_margin   0.08
+# Margin of the round on extracted parasitics, where a layout runs it
+set spef_hold_margin  0.13
 
 # ---- release settings --------------------------------------------------------
 

@@ -4,7 +4,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/config.tcl
-read_db $::env(LAYOUT_DIR)/6_eco.odb
+read_db $::env(FINISH_DB)
 source $flow_dir/setup.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/timing.tcl

@@ -19,6 +19,11 @@ PLACED_NETLIST ?= $(LAYOUT_DIR)/aubisque_placed.v
 # from: 5_trim where the SRAM clock leads are set again after routing
 LAYOUT_SETTINGS ?=
 ROUTED_STAGE   ?= 5_route
+# The stage that the final one starts from: 7_hold where a round of hold
+# repair runs on the parasitics that sign-off extracts from 6_eco, with the
+# sign-off configuration named here
+FINISH_STAGE   ?= 6_eco
+HOLD_SIGNOFF   ?=
 
 PROCMON_SIDE   := $(shell printf 'source flow/config.tcl\nputs [expr {round($$core_side * sqrt($$keepout_fraction))}]\n' | tclsh)
 PROCMON_VIEWS  := $(PROCMON_DIR)/aubisque_procmon.lef \
@@ -27,10 +32,11 @@ PROCMON_VIEWS  := $(PROCMON_DIR)/aubisque_procmon.lef \
 LAYOUT_ENV      = NETLIST=$(LAYOUT_NETLIST) SDC_FUNC=$(LAYOUT_SDC) PADS_CSV=$(LAYOUT_PADS) \
                   PROCMON_DIR=$(PROCMON_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
                   LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
-                  ROUTED_DB=$(LAYOUT_DIR)/$(ROUTED_STAGE).odb
+                  ROUTED_DB=$(LAYOUT_DIR)/$(ROUTED_STAGE).odb FINISH_DB=$(LAYOUT_DIR)/$(FINISH_STAGE).odb \
+                  HOLD_PARASITICS=$(LAYOUT_DIR)/6_eco_parasitics/parasitics
 FLOW_COMMON     = flow/config.tcl flow/setup.tcl $(LAYOUT_SETTINGS)
 
-.PHONY: floorplan pdn place cts spares route trim eco finish layout picture \
+.PHONY: floorplan pdn place cts spares route trim eco hold finish layout picture \
         check-floorplan check-floorplan-fault place-faults
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -41,6 +47,7 @@ cts:       $(LAYOUT_DIR)/4_cts.odb
 route:     $(LAYOUT_DIR)/5_route.odb
 trim:      $(LAYOUT_DIR)/5_trim.odb
 eco:       $(LAYOUT_DIR)/6_eco.odb
+hold:      $(LAYOUT_DIR)/7_hold.odb
 finish:    $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/aubisque_final.png
 layout:    finish
 picture:   $(LAYOUT_DIR)/aubisque_placed.png $(LAYOUT_DIR)/aubisque_final.png
@@ -108,8 +115,14 @@ $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.def &: \
     $(LAYOUT_DIR)/$(ROUTED_STAGE).odb flow/eco.tcl $(FLOW_TIMED)
 	$(call run_stage,$(PNR),flow/eco.tcl,6_eco)
 
+$(LAYOUT_DIR)/7_hold.odb $(LAYOUT_DIR)/7_hold.def &: $(LAYOUT_DIR)/6_eco.odb flow/hold.tcl $(FLOW_TIMED)
+	@test -n "$(HOLD_SIGNOFF)" || { echo "layout: 7_hold needs HOLD_SIGNOFF"; exit 1; }
+	signoff run $(HOLD_SIGNOFF) --only parasitics -D stage=6_eco --out $(LAYOUT_DIR)/6_eco_parasitics \
+	    > $(LAYOUT_DIR)/6_eco_parasitics.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/6_eco_parasitics.log; exit 1; }
+	$(call run_stage,$(PNR),flow/hold.tcl,7_hold)
+
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_logic.v \
-    $(LAYOUT_DIR)/final_timing.rpt &: $(LAYOUT_DIR)/6_eco.odb flow/finish.tcl $(FLOW_TIMED)
+    $(LAYOUT_DIR)/final_timing.rpt &: $(LAYOUT_DIR)/$(FINISH_STAGE).odb flow/finish.tcl $(FLOW_TIMED)
 	$(call run_stage,$(PNR),flow/finish.tcl,final)
 
 # The router's database cannot be opened by the viewer, so the pictures are

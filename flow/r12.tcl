@@ -29,7 +29,11 @@ set setup_margin      1.4
 set place_options     {-routability_target_rc_metric 0.9}
 set route_area_report 1
 
-# Hold is repaired on placement and global-route parasitics, which read up
-# to 80 ps more slack at SRAM pins than extraction does.
+# Hold is repaired on placement and global-route parasitics with 50 ps
+# more margin than in release 1.0, since these read up to 80 ps more slack
+# at SRAM pins than extraction does. A last round on sign-off's extracted
+# parasitics (hold.tcl) takes what they still hide, such as a long pad net
+# whose wire the global routes price 0.35 ns too slow.
 set hold_margin       0.15
 set eco_hold_margin   0.15
+set spef_hold_margin  0.105

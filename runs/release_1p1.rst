@@ -164,6 +164,66 @@ come straight from their pads, and the chains pass between clock trees
 through lockup latches; both are entered for the shift mode with scheme
 ``other`` and their reasons. The check then passed with 14 items.
 
+5.1 Shift mode
+--------------
+
+Release 1.0's crossings check never searched the shift mode. Its report notes::
+
+    mode shift only shifts scan chains, and was not searched
+
+With ``scan_en`` at 1 every register of release 1.0 loads its scan input, so
+the check skips the mode. In release 1.1 the two new flops take the snapshot
+edge on ``SCE`` instead of ``scan_en`` and keep loading functional data while
+the chains shift. The note is gone from the 1.1 report and the whole mode is
+searched.
+
+The search did not find crossings in the new flops' own cone. Their data
+inputs (snapshot edge, clamp event and ``clamp_seen``) are all ``clk_core``
+nets, and the only shift lines that end on them are the reset lines of
+``presetn``. Apart from those two, every path that the check listed was in
+release 1.0 as well. In ``test_mode`` each reset pad reaches the asynchronous clears directly
+through the reset multiplexers, and the chains pass from one tree to the next
+through lockup latches. The 3,200 shift lines of ``crossings.tsv`` are counted
+by source and destination clock in the table below.
+
+==========================  ===========  =========  =======================
+Source                      Destination  Crossings  Entry
+==========================  ===========  =========  =======================
+``rst_core_n``              clk_core         2,863  ``other/presetn``
+``rst_if_n``                clk_if             193  ``other/presetn``
+``presetn``                 pclk                98  ``other/presetn``
+``presetn``                 clk_core            37  ``other/presetn``
+``scan_lockup_0`` to ``6``  clk_core             7  ``other/scan_lockup_*``
+``scan_lockup_7``           clk_if               1  ``other/scan_lockup_*``
+``scan_lockup_8``           pclk                 1  ``other/scan_lockup_*``
+total                                        3,200
+==========================  ===========  =========  =======================
+
+The 37 ``presetn`` lines into ``clk_core`` are the ``clk_core`` half of the
+APB block: ``acknowledge``, ``reset_seen``, the 29 snapshot bits, both
+synchronizers in that domain and the two new flops. Lockup latches 0 to 6 and 8
+are clocked by ``clk_if`` and latch 7 by ``clk_core``. Each lockup line ends on
+the scan input of the flop that follows its latch in the chain. Three of the
+lines::
+
+    shift  rst_core_n     asynchronous  u_core.u_bank.write_pin[225]  clk_core  other/presetn
+    shift  presetn        asynchronous  spare_91_flop                 clk_core  other/presetn
+    shift  scan_lockup_8  clk_if        u_core.u_apb.prdata[7]        pclk      other/scan_lockup_*
+
+No line ends on a functional input fed from another clock, so the two
+non-scan flops opened the mode to the check but added none of its crossings
+beyond their two reset lines.
+
+Release 1.2 is expected, not measured, to list none of these. Its two flops
+are scan flops with ``scan_en`` on their multiplexer, so in shift every
+register loads its scan input again and the check is expected to skip the
+mode as it did for release 1.0. The reset bypass and the lockup latches stay
+in the design (the number of latches follows the new stitching), but outside
+the search. Should a register of release 1.2 still load functional data in
+shift, the mode would be searched again, and the same two kinds would return
+with about one line per register with an asynchronous clear and one per
+lockup latch.
+
 6. Tests
 ========
 
@@ -216,8 +276,8 @@ none apart).
 
 - Scan does not reach the faults of the two non-scan flops and the gates that
   only they drive (specification, section 18.3). No test pattern covers them.
-- The clamp_race case assumes that the APB slave takes a write in the same
-  cycle as it samples a read; the interface document does not say in which
-  cycle a write takes effect.
+- The clamp_race case takes the APB slave to sample a read and perform a write
+  at the same edge. The interface document now states this (section 3.3), and
+  the case relies on it without checking it apart.
 - A clamp taken between the release of ``presetn`` and the first snapshot is
   not placed from outside; the cases check only clamps inside ``presetn``.

@@ -7,9 +7,13 @@ name     = "aubisque-r12"
 design   = "build/eco/design.json"
 patience = 4
 
+# The layout's hold round reads the parasitics of its 6_eco stage
+[vars]
+stage = "final"
+
 [files]
 synth = "build/eco/synth/aubisque.v"
-def   = "build/r12/layout/final.def"
+def   = "build/r12/layout/$stage.def"
 gds   = "build/r12/layout/final.gds"
 
 # ---- decks ------------------------------------------------------------------
@@ -25,6 +29,15 @@ extra_rules = false
 start  = "build/eco/layout/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.2 lays release 1.1's logic out again on every layer within the same die, pads, bond pads and pinout, so that package, board and host software stay as they are"
+
+# ---- clock-domain crossings -----------------------------------------------------
+
+# The snapshot's clamp-seen bit of release 1.1, a flop of its own
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_apb.snapshot_clamp_seen"]
+modes  = ["func", "bist"]
+reason = "clamp-seen bit of the status snapshot, held in clk_core from the snapshot edge while the request toggle crosses into pclk, where the capture qualifies it"
 
 # ---- targets of release 1.2 -----------------------------------------------------
 
