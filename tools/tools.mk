@@ -85,8 +85,10 @@ build/eqcheck/placed/verdict.txt: $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/eqche
 
 # The proved job again, with one NAND of the netlist turned into a NOR; the
 # check must refuse it
-# Release 1.2's placed netlist against the patched sources and their synthesis
-build/eqcheck/r12_placed/verdict.txt: $(R12_LAYOUT_DIR)/aubisque_placed.v $(ECO_SYNTH) tools/eqcheck.yaml
+# Release 1.2's placed netlist against the patched sources and their
+# synthesis. The release makes are included after this file, so the
+# prerequisites name their paths.
+build/eqcheck/r12_placed/verdict.txt: build/r12/layout/aubisque_placed.v build/eco/synth/aubisque.v tools/eqcheck.yaml
 	$(call prove,r12_placed,$(R12_LAYOUT_DIR)/aubisque_placed.v,{scan_en: 0$(comma) test_mode: 0},$(ECO_DIR)/synth,$(ECO_RTL_FILES))
 
 build/eqcheck/fault/verdict.txt: build/eqcheck/synth/verdict.txt
