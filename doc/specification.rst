@@ -534,7 +534,8 @@ slow corner is about 1.0 ns on data, mask and address pins (0.37 ns at the fast
 corner), while a register drives a pin in about 0.35 ns. Each SRAM's clock pins
 are therefore fed from a branch of their own that arrives 0.6 to 1.0 ns (slow
 corner) before the mean clock of its pin registers. The tree stage sets 0.7 ns
-on placement parasitics, and routing adds 0.05 to 0.25 ns. That clears
+on placement parasitics, and routing adds 0.05 to 0.25 ns (release 1.2 aims
+higher and trims the lead after routing, section 19.2). That clears
 the input hold and adds the same margin to the read path, which binds: a
 1024x32 read takes 7.41 to 7.55 ns at the slow corner, leaving about 1.2 ns of
 the 9.708 ns cycle after 0.3 ns of uncertainty and 5% derate.
@@ -789,3 +790,58 @@ and the tie nets of the clusters whose cells are taken. The routing of every
 other net stays as it was, and the GDS gets new metal fill around the new
 wires. The count of rerouted nets is the change's own target in its sign-off
 configuration.
+
+19. Release 1.2
+===============
+
+Release 1.2 lays the logic of release 1.1 out again on every layer, on the
+same die, pads, bond pads and pinout, so that package, board and host software
+stay as they are. The RTL is release 1.1's and ``CONFIG`` reads 0x15. The
+layout scripts of release 1.0 are used with a settings file of release 1.2
+read after release 1.0's settings, so that the release 1.0 and 1.1 layouts are
+rebuilt unchanged. The macro placement, the power grid and the clock structure
+of section 15 are kept.
+
+19.1 Placement and routing
+--------------------------
+
+The placer keeps the buffers of its own timing repair, so that each of its
+timing passes weights the nets of the paths that still fail rather than all
+unrepaired ones. Its routing target is lowered to 0.9, because with the default
+target the global router's tightest area, south of the gap between the two
+weight SRAMs, needed 102 to 105% of what detailed routing can fill while the
+placer's own estimate stood at 0.98 of its target. The final global route
+must end with at most 10 tracks of overflow and no area over 100%.
+
+19.2 SRAM clock lead
+--------------------
+
+The branches, their taps and the register trees are built as section 15
+describes. Where a branch's lead falls short, each leaf of its pin registers
+takes one delay cell (``sg13g2_buf_1`` or a ``sg13g2_dlygate4sd*`` cell) sized
+for the whole shortfall, and a later try resizes that cell, rather than
+stacking a buffer on every leaf at each try. The tree stage aims the lead at
+0.85 ns. After detailed routing a trim stage times each branch on the global
+routes at the slow corner and brings its lead toward 0.9 ns by resizing the
+leaf cells or the delay cell ahead of the branch's last buffer, and routes
+only the nets of the changed cells again. Every lead must end within the
+window of section 15 (0.6 to 1.0 ns at the slow corner).
+
+19.3 Hold repair
+----------------
+
+Hold is repaired on placement and global-route parasitics with a margin of
+0.15 ns, which is 50 ps more than in release 1.0, since these read up to
+80 ps more slack at SRAM pins than extraction does. A last round reads the
+parasitics that sign-off extracts from the repaired layout and puts one delay
+cell ahead of each endpoint still under 0.105 ns. It exists for the long pad
+net of ``pwdata[0]``, whose wire the global routes price about 0.35 ns slower
+than extraction does.
+
+19.4 Test
+---------
+
+The two flops of the release 1.1 change are ordinary scan flops of the chains
+(section 13.1, section 18.3), and the spare clusters are planned as in release
+1.0, with every cell unused, so that release 1.2 is the base for later
+metal-only changes.

@@ -73,3 +73,20 @@ r12-ci: r12-place
 
 r12-early: $(ECO_DESIGN)
 	signoff run $(R12_SIGNOFF) --early $(R12_LAYOUT_DIR)/3_place.def --out build/signoff/early-r12
+
+# ---- hand-off views and the strict antenna deck -------------------------------------
+
+# The views of release 1.2, read back against its own sign-off run and the
+# patched bench
+R12_VIEWS_DIR = $(R12_DIR)/views
+
+.PHONY: r12-views r12-antenna-strict
+
+r12-views: $(ECO_DIR)/sources.stamp
+	$(MAKE) --no-print-directory views LAYOUT_DIR=$(R12_LAYOUT_DIR) VIEWS_DIR=$(R12_VIEWS_DIR) \
+	    VIEWS_LVS_DATABASE=build/signoff/aubisque-r12/decks/database.tsv \
+	    VIEWS_SIM_BENCH=$(ECO_SOURCES)/tb/aubisque_tb.sv OWN_DIR=$(R12_OWN_DIR)
+
+r12-antenna-strict:
+	$(MAKE) --no-print-directory antenna-strict FINAL_GDS_CHECKED=$(R12_LAYOUT_DIR)/final.gds \
+	    ANTENNA_DIR=$(R12_OWN_DIR)/antenna_strict
