@@ -45,6 +45,7 @@ include flow/views.mk
 include eco/eco.mk
 include flow/r12.mk
 include scripts/layout_targets.mk
+include scripts/pictures.mk
 
 .PHONY: ci model lint synth synth-models4 equiv equiv-placed equiv-fault early signoff-function bench signoff clean
 

@@ -68,7 +68,7 @@ R12_CI_VARS = SCAN_NETLIST=$(R12_LAYOUT_DIR)/aubisque_placed.v SCAN_CHAINS=$(R12
 
 r12-ci: r12-place
 	$(R12_MAKE) place-faults check-floorplan check-floorplan-fault
-	$(MAKE) --no-print-directory build/eqcheck/r12_placed/verdict.txt r12-early
+	$(MAKE) --no-print-directory $(EQUIV_R12_VERDICT) r12-early
 	$(MAKE) --no-print-directory scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault $(R12_CI_VARS)
 
 r12-early: $(ECO_DESIGN)
