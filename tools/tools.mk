@@ -37,6 +37,7 @@ build/synth/models%/aubisque.v: $(SYNTH_INPUTS)
 EQUIV_SYNTH_VERDICT  = build/eqcheck/synth/verdict.txt
 EQUIV_PLACED_VERDICT = build/eqcheck/placed/verdict.txt
 EQUIV_FAULT_VERDICT  = build/eqcheck/fault/verdict.txt
+EQUIV_R12_VERDICT    = build/eqcheck/r12_placed/verdict.txt
 
 # eqcheck refuses paths through the build link, so it runs in the real folder
 EQUIV_DIR     := $(shell readlink -f build)/eqcheck
@@ -88,7 +89,7 @@ build/eqcheck/placed/verdict.txt: $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/eqche
 # Release 1.2's placed netlist against the patched sources and their
 # synthesis. The release makes are included after this file, so the
 # prerequisites name their paths.
-build/eqcheck/r12_placed/verdict.txt: build/r12/layout/aubisque_placed.v build/eco/synth/aubisque.v tools/eqcheck.yaml
+$(EQUIV_R12_VERDICT): build/r12/layout/aubisque_placed.v build/eco/synth/aubisque.v tools/eqcheck.yaml
 	$(call prove,r12_placed,$(R12_LAYOUT_DIR)/aubisque_placed.v,{scan_en: 0$(comma) test_mode: 0},$(ECO_DIR)/synth,$(ECO_RTL_FILES))
 
 build/eqcheck/fault/verdict.txt: build/eqcheck/synth/verdict.txt
