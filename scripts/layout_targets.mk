@@ -17,8 +17,11 @@ layout_targets_run = $(LAYOUT_TARGETS) --platform $(PLATFORM_DIR) --sram $(SRAM_
                      --def $(1)/final.def --route-log $(2) --chains $(1)/scan_chains.txt \
                      --spares $(1)/spare_clusters.csv
 
+# A release's misses with a row in signoff/pending are printed as open
+TARGETS_RELEASE ?= r12
+
 layout-targets:
-	$(call layout_targets_run,$(TARGETS_DIR),$(TARGETS_DIR)/5_route.log)
+	$(call layout_targets_run,$(TARGETS_DIR),$(TARGETS_DIR)/5_route.log) --pending signoff/pending --release $(TARGETS_RELEASE)
 
 # ---- faults -------------------------------------------------------------------
 

@@ -39,9 +39,27 @@ class Unreadable(Exception):
     pass
 
 
+# Targets with a row of their own in the pending list, by target name
+pending = {}
+
+
 def report(name, passed, text):
+    if not passed and name in pending:
+        print(f"OPEN  {name}: {text}; pending: {pending.pop(name)}")
+        results[name] = True
+        return
     results[name] = passed
     print(f"{'ok   ' if passed else 'FAIL '} {name}: {text}")
+
+
+# Rows keyed layout-targets:RELEASE:TARGET, the target's name with
+# underscores for spaces
+def read_pending(path, release):
+    for line in Path(path).read_text().splitlines():
+        key, _, reason = line.partition(" ")
+        fields = key.split(":")
+        if len(fields) == 3 and fields[0] == "layout-targets" and fields[1] == release:
+            pending[fields[2].replace("_", " ")] = reason.strip()
 
 
 def detail(text):
@@ -349,6 +367,8 @@ def arguments():
     parser.add_argument("--platform", default=f"{flow_home}/platforms/ihp-sg13g2")
     parser.add_argument("--sram", default=f"{pdk_root}/ihp-sg13g2/libs.ref/sg13g2_sram")
     parser.add_argument("--procmon", default="build/procmon")
+    parser.add_argument("--pending", help="pending list whose layout-targets rows leave a miss open")
+    parser.add_argument("--release", help="release name of the pending rows")
 
     limits = parser.add_argument_group("limits")
     limits.add_argument("--overflow-max", type=int, default=10, help="tracks")
@@ -365,11 +385,18 @@ def arguments():
 
 def main():
     args = arguments()
+    if args.pending:
+        if not args.release:
+            sys.exit("layout_targets: --pending needs --release")
+        read_pending(need(args.pending, "pending list"), args.release)
     run(["final overflow", "routing fill"], check_route, args)
     run(["hold buffers", "standard cells without fill and decap"], check_cells, args)
     run(["scan chains", "flops outside the scan chains", "spare clusters with every cell unused",
          "flop reach to a wholly unused cluster"], check_layout, args)
 
+    # A pending row under which nothing fails must go
+    for name in pending:
+        report(f"pending row {name}", False, "the target is met or unknown, so its row must be removed")
     failed = list(results.values()).count(False)
     print(f"layout_targets: {failed} failed" if failed else "layout_targets: all passed")
     return 1 if failed else 0

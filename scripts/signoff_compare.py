@@ -27,6 +27,17 @@ def items(path, check):
     return values
 
 
+def power_figures(path):
+    try:
+        figures = json.load(open(path))["checks"]["power"]["figures"]
+        values = {name[:-len("_power_mw")]: figure["value"] for name, figure in figures.items()
+                  if name.endswith("_power_mw")}
+        values["total"] = figures["power_mw"]["value"]
+    except (OSError, KeyError, ValueError) as error:
+        sys.exit(f"signoff_compare: {path}: no power figures ({error})")
+    return values
+
+
 def table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -54,6 +65,12 @@ def main():
                     row.append(f"{values[name]:+.3f}" if name in values else "n/r")
             rows.append(row)
     print(table(header, rows))
+    print()
+    groups = ["clock", "sequential", "combinational", "macro", "pad", "internal", "switching", "leakage"]
+    figures = [power_figures(path) for _, path in runs]
+    print(table(["Group (mW)"] + [label for label, _ in runs] + ["Change"],
+                [[group] + [f"{values[group]:.3f}" for values in figures]
+                 + [f"{figures[1][group] - figures[0][group]:+.3f}"] for group in groups + ["total"]]))
     print()
     rails = sorted(set().union(*drops))
     print(table(["Rail"] + [label for label, _ in runs],
