@@ -148,7 +148,9 @@ E2     closed  ``test=apb`` (revision) passes; reset-from-X on the 1.1 netlist r
                ID 0x51 and CONFIG 0x15
 E3     closed  both flops on ``clk_core`` leaves traced to the pad; sign-off clocks
                and slack pass on 1.1
-E4     open    a stated gap: no tester pattern covers the two non-scan flops
+E4     open    a stated gap of release 1.1: no tester pattern covers the two non-scan
+               flops. Closed in release 1.2, whose scan shift simulation passes with
+               both flops in the chains (5,794 scan flops)
 E5     closed  ``test=reset_apb`` (clamp_presetn) passes on 1.1
 E6     closed  ``test=reset_apb`` (clamp_reset) passes on 1.1
 E7     closed  ``test=reset_core`` and ``test=reset_apb`` (clamp_reset) pass on 1.1
