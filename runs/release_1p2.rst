@@ -363,3 +363,59 @@ entry, of scheme ``qualified``, for ``u_core.u_apb.snapshot_clamp_seen``, the
 snapshot's clamp-seen bit, which the check listed as unlisted from clk_core
 to pclk in t4 and which the common entry for ``u_core.u_apb.snapshot`` does
 not cover.
+
+9. Sign-off
+===========
+
+``signoff run signoff/aubisque_r12.toml --record`` ran on the release layout
+(sources of ``81d74bc``) and gave RECORD_LINE. Its figures went to
+``runs/signoff.csv``. A first recorded run on the same layout was killed by
+the kernel's out-of-memory handler after its power check, while four other
+sign-off runs and the kit's extra DRC rules shared the machine (the clean
+build below); it left no verdict and was started again alone.
+
+``signoff run signoff/aubisque_r12.toml --release`` then gave RELEASE_LINE.
+
+``make r12-views`` built the 16 hand-off views of release 1.2 and read each
+back (24 read-backs, PASS). The simulation netlist ran ``+test=apb
++seed=9`` of the patched bench to BENCH PASS in 8 s, and the LVS netlist
+matched sign-off's database connection for connection (189,684 instances and
+496,530 connections on both sides)::
+
+    lvs_database     python     pass                   12 s  errors 0, warnings 0
+        189684 instances, 496530 connections in build/r12/views/aubisque_lvs.v
+        189684 instances, 496530 connections in build/signoff/aubisque-r12/decks/database.tsv
+        connections only in the view 0, only in the database 0
+
+``make r12-own-checks`` passed on the release layout: scan shift on the final
+netlist (5,794 scan flops and 9 lockup latches in 8 chains, 103 spare flops
+outside them), reset from X on the patched RTL and the final netlist (CONFIG
+reads 0x15), spares, decap, layers, the clock report at both corners, the
+keep-out on the routed DEF, the floorplan check and the layout targets, with
+the hold buffer target open. ``make r12-ci`` passed as part of ``make ci``
+(section 10).
+
+ANTENNA_LINE
+
+10. Not done or open
+====================
+
+- The kit's extra DRC rules did not run on the release 1.2 GDS. The run was
+  started beside the other sign-off runs and stopped with them when the
+  machine ran out of memory, and there was no time left for an hour and a
+  half of it alone.
+- ``make signoff`` from a clean checkout of ``81d74bc`` with an emptied build
+  folder built the three layouts and GDS files in 33 minutes (20:06 to 20:39)
+  and gave the final DEFs above. Its three sign-off runs, side by side with
+  the recorded run and the extra DRC rules on the same machine, were killed by
+  the out-of-memory handler (two of them) and then stopped, so the target has
+  not yet run to its end and its whole wall time is not measured.
+- ``make ci`` on a clean clone with an empty ``HOME`` passed in 23 minutes 7
+  seconds, but beside the recorded sign-off run rather than on an idle
+  machine, so the 20-minute aim is not shown.
+- The hold buffer target is missed (section 6).
+- A clamp taken between the release of ``presetn`` and the first snapshot is
+  placed by no case, and stays so with the testbench locked.
+- The trim stage changes leads in steps of the delay cells it has; it left
+  the ``u_fifo_in`` ``clk_core`` branch at 0.81 ns against its aim of 0.9 ns
+  (in the window).
