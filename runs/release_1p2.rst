@@ -15,7 +15,8 @@ sources of commit ``81d74bc`` is the release layout. Its final DEF has md5
 ``b0a4b133`` at 8 threads, and a clean build of that commit in a fresh clone
 with an emptied build folder gave the same file. The same clean build gave
 release 1.0's ``a1f82fad`` and release 1.1's ``222ec1d9``, as before this
-work.
+work. The recorded sign-off run on the layout failed on clock slew at
+register clock pins (section 9), so release 1.2 is not signed off.
 
 The table gives each target of release 1.2 against release 1.1, with the run
 that measured it. "Sign-off" is ``signoff run signoff/aubisque_r12.toml
@@ -27,10 +28,10 @@ Figure                                         Release 1.1            Release 1.
 =============================================  =====================  =====================  ===========
 Final global-route overflow                    283 tracks, 243 edges  3 tracks, 2 edges      targets
 Tightest area of the final global route        104%                   97%                    targets
-Routed wire (``wire_length_um``)               2,924,710 um           SIGNOFF_WIRE           sign-off
-Power on the workload (``power_mw``)           125.42 mW              SIGNOFF_POWER          sign-off
-Worst hold, every mode and corner              +0.074 ns              SIGNOFF_HOLD           sign-off
-Worst setup, every mode and corner             +1.462 ns              SIGNOFF_SETUP          sign-off
+Routed wire (``wire_length_um``)               2,924,710 um           2,516,991 um           sign-off
+Power on the workload (``power_mw``)           125.42 mW              121.60 mW              sign-off
+Worst hold, every mode and corner              +0.074 ns              +0.111 ns              sign-off
+Worst setup, every mode and corner             +1.462 ns              +1.761 ns              sign-off
 Hold buffers                                   2,239                  1,953 (missed)         targets
 Standard cells without fill and decap          32,986                 32,922                 targets
 Flops outside the scan chains                  2                      0                      targets
@@ -281,7 +282,21 @@ reset pins of flops without a reset (596 tie cells against 1,053).
 
 Power by the power check's own groups, from the two runs' figures, in mW:
 
-POWERTABLE
+=============  =======  =======  ======
+Group (mW)     1.1      1.2      Change
+=============  =======  =======  ======
+clock          13.000   10.900   -2.100
+sequential     30.765   30.035   -0.730
+combinational  8.865    7.886    -0.979
+macro          69.050   69.039   -0.012
+pad            3.735    3.736    +0.001
+internal       105.750  105.400  -0.350
+switching      19.532   16.063   -3.469
+leakage        0.134    0.133    -0.000
+total          125.416  121.596  -3.820
+=============  =======  =======  ======
+
+The clock group fell by 2.10 mW and switching power by 3.47 mW.
 
 Power by cell class is ``scripts/wire_classes.py power`` on the final DEFs and
 the power checks' ``instances.tsv``, in mW:
@@ -317,7 +332,28 @@ Setup and hold by mode and corner, and the static drop on each rail at the
 workload's power, come from the two runs' slack and ir checks
 (``scripts/signoff_compare.py``):
 
-SLACKTABLE
+=====  ======  =========  =========  ========  ========
+Mode   Corner  Setup 1.1  Setup 1.2  Hold 1.1  Hold 1.2
+=====  ======  =========  =========  ========  ========
+func   slow    +1.462     +1.760     +0.087    +0.181  
+func   typ     +3.824     +3.654     +0.088    +0.156  
+func   fast    +4.115     +4.001     +0.074    +0.111  
+shift  slow    +4.151     +4.965     +0.317    +0.332  
+shift  typ     +6.366     +6.778     +0.176    +0.219  
+shift  fast    +7.659     +7.807     +0.078    +0.111  
+bist   slow    +1.462     +1.760     +0.087    +0.181  
+bist   typ     +3.824     +3.654     +0.088    +0.156  
+bist   fast    +4.115     +4.001     +0.074    +0.111  
+=====  ======  =========  =========  ========  ========
+
+The static drop at the workload's power, per rail:
+
+====  ======  ======
+Rail  1.1     1.2   
+====  ======  ======
+VDD   0.996%  0.836%
+VSS   0.989%  0.961%
+====  ======  ======
 
 Cells by class is ``scripts/cell_classes.py`` on the final DEFs:
 
@@ -368,13 +404,32 @@ not cover.
 ===========
 
 ``signoff run signoff/aubisque_r12.toml --record`` ran on the release layout
-(sources of ``81d74bc``) and gave RECORD_LINE. Its figures went to
-``runs/signoff.csv``. A first recorded run on the same layout was killed by
+(sources of ``81d74bc``) and gave **SIGNOFF FAIL**: 30 checks passed, and the
+clocks check failed on clock slew at the typical corner::
+
+    FAIL  clocks       24 of 27 items passed, 1564 s
+            fail slew/func/typ_1p20V_25C: 158.51 ps (at most 150), u_core.g_model4.u_model4.a_bm_q[6]$_DFF_P_/CLK; 208 of 5906 pins over
+    PASS  goals        9 of 9 items passed, 0 s
+    figures: ... wire_length_um=2.517e+06 power_mw=121.6 ... setup_slack_ns=1.7605 hold_slack_ns=0.11133 ...
+    SIGNOFF FAIL aubisque-r12 (not signed off): 30 passed; failed: clocks; not applicable: rebuilt, levels, record
+
+The four goals of release 1.2 passed. The figures went to ``runs/signoff.csv``.
+The slew miss comes from the leaf delay cells of section 4: a
+``sg13g2_dlygate4sd*_1`` or ``sg13g2_buf_1`` now drives the clock pins of up
+to eight pin registers on its own, where release 1.1 had a ``sg13g2_buf_4``
+there, and the worst pin is behind ``u_model4``'s leaf cells, which the trim
+stage made ``sg13g2_dlygate4sd3_1``. The flow's own clock slew target (0.15
+ns, ``cts_sink_slew``) is given to the tree builder only and is not checked
+on the cells that the branch stages add afterwards. The fix, not yet made, is
+to let a leaf delay cell drive a leaf buffer (or a cell of the same delay with
+a stronger output) and to check the slew at every register clock pin in the
+tree and trim stages, then to lay out, record and release again. A first recorded run on the same layout was killed by
 the kernel's out-of-memory handler after its power check, while four other
 sign-off runs and the kit's extra DRC rules shared the machine (the clean
 build below); it left no verdict and was started again alone.
 
-``signoff run signoff/aubisque_r12.toml --release`` then gave RELEASE_LINE.
+The release run (``--release``) was not started, since the recorded run did
+not pass.
 
 ``make r12-views`` built the 16 hand-off views of release 1.2 and read each
 back (24 read-backs, PASS). The simulation netlist ran ``+test=apb
@@ -395,7 +450,9 @@ keep-out on the routed DEF, the floorplan check and the layout targets, with
 the hold buffer target open. ``make r12-ci`` passed as part of ``make ci``
 (section 10).
 
-ANTENNA_LINE
+``make r12-antenna-strict`` ran the strict antenna deck on the release 1.2 GDS
+in 3,072 s: 0 markers over a ratio of 220 and 0 between 200 and 220 (ANTENNA
+PASS).
 
 10. Not done or open
 ====================
@@ -413,6 +470,9 @@ ANTENNA_LINE
 - ``make ci`` on a clean clone with an empty ``HOME`` passed in 23 minutes 7
   seconds, but beside the recorded sign-off run rather than on an idle
   machine, so the 20-minute aim is not shown.
+- Release 1.2 is not signed off: the recorded run failed on clock slew at
+  register clock pins behind the leaf delay cells (section 9), and the release
+  run was not made.
 - The hold buffer target is missed (section 6).
 - A clamp taken between the release of ``presetn`` and the first snapshot is
   placed by no case, and stays so with the testbench locked.

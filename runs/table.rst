@@ -33,11 +33,12 @@ make signoff r2             GDS         2b62ca7       +1.487     0.000      +0.0
 signoff_release             GDS         6bc5788       +1.462     0.000      +0.075     283       0      637,770     32,986
 release_1p1 record          GDS         3edca0c       +1.462     0.000      +0.074     +0        0      637,770     32,986
 release_1p2 t1              routed      uncommitted   n/r        n/r        n/r        6         n/r    n/r         34,083
+release_1p2 t2              routed      uncommitted   n/r        n/r        n/r        6         n/r    n/r         n/r
 release_1p2 t3              routed      uncommitted   n/r        n/r        n/r        6         n/r    n/r         32,170
 release_1p2 t4              routed      uncommitted   +1.761     0.000      -0.042     3         n/r    n/r         32,919
 release_1p2 t5              routed      uncommitted   n/r        n/r        n/r        2         n/r    n/r         36,044
 release_1p2 t6              routed      uncommitted   n/r        n/r        n/r        3         n/r    n/r         n/r
-release_1p2 record          GDS         81d74bc       +1.761     0.000      R12HOLD    3         0      R12AREA     32,922
+release_1p2 record          GDS         81d74bc       +1.761     0.000      +0.111     3         0      633,458     32,922
 ==========================  ==========  ============  =========  =========  =========  ========  =====  ==========  =========
 
 Records:
@@ -65,8 +66,9 @@ Records:
 - ``signoff_release.rst``: the recorded and the release sign-off of release
   1.0.
 - ``release_1p2.rst``: release 1.2 laid out again, its trials t1 to t7 (t2
-  stopped in its trim stage and is not listed), targets and sign-off; t4's
-  slack is from a sign-off run of the timing checks alone.
+  stopped in its trim stage after routing), targets and sign-off; t4's slack
+  is from a sign-off run of the timing checks alone, and t7 is the release
+  layout of the record row.
 - ``release_1p1.rst``: the release 1.1 change on the routed release 1.0
   layout (its overflow is the 283 tracks of 1.0, to which the change's
   incremental route added none, given as +0).
