@@ -108,18 +108,7 @@ if {[dict size $short]} {
     incr index
   }
 
-  # Only the new cells move
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_only $added
   global_route -end_incremental
 
   filler_placement -prefix FILL_ [concat $decap_cells $fill_cells]

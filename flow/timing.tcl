@@ -168,3 +168,21 @@ proc report_port_clocks {stage} {
     }
   }
 }
+
+# ---- legalization of changed cells ---------------------------------------------
+
+# Only the given cells move: every other placed cell is locked while the
+# legalizer runs
+proc legalize_only {cells} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}

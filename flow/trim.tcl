@@ -246,18 +246,7 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
     puts [format "trim: round %d makes %d cells of %s from %s to %s for %+.3f ns" $round $count $branch $from $to $change]
   }
 
-  # Every other cell is locked while the legalizer runs
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $moved $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_only $moved
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
