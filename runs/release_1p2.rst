@@ -420,10 +420,25 @@ to eight pin registers on its own, where release 1.1 had a ``sg13g2_buf_4``
 there, and the worst pin is behind ``u_model4``'s leaf cells, which the trim
 stage made ``sg13g2_dlygate4sd3_1``. The flow's own clock slew target (0.15
 ns, ``cts_sink_slew``) is given to the tree builder only and is not checked
-on the cells that the branch stages add afterwards. The fix, not yet made, is
-to let a leaf delay cell drive a leaf buffer (or a cell of the same delay with
-a stronger output) and to check the slew at every register clock pin in the
-tree and trim stages, then to lay out, record and release again. A first recorded run on the same layout was killed by
+on the cells that the branch stages add afterwards. A timing run on the recorded run's
+typical-corner parasitics (a probe script, not committed) gave the slew at
+each clock pin behind a leaf cell, by the cell's master:
+
+========================  ======  ==========  ==============
+Leaf cell                 Pins    Worst (ps)  Over 150 ps
+========================  ======  ==========  ==============
+``sg13g2_dlygate4sd1_1``     954       156.9              32
+``sg13g2_dlygate4sd2_1``     290       157.8              24
+``sg13g2_dlygate4sd3_1``     629       159.3             112
+``sg13g2_buf_1``             522       156.7              40
+========================  ======  ==========  ==============
+
+The 208 pins are those that sign-off counts, and every cell type misses on
+its most loaded leaves, so the cause is the cells' single output stage rather
+than one delay value. The fix, not yet made, is a leaf buffer behind each
+delay cell (or no more pins on one delay cell than it can drive within the
+slew), with the slew at every register clock pin checked in the tree and trim
+stages, and then a new layout, record and release. A first recorded run on the same layout was killed by
 the kernel's out-of-memory handler after its power check, while four other
 sign-off runs and the kit's extra DRC rules shared the machine (the clean
 build below); it left no verdict and was started again alone.
