@@ -57,6 +57,10 @@ set sram_branch_cell  sg13g2_buf_16
 # 1.0 a buffer a leaf and a try, with a delay cell behind it for more than
 # 0.15 ns ("buffer"), or one delay cell a leaf, resized by later tries ("delay")
 set sram_leaf_cells   buffer
+# In the "delay" mode, a buffer behind each leaf's delay cell to drive the
+# leaf, with its rough delay at the slow corner (none in release 1.0)
+set sram_leaf_drive       ""
+set sram_leaf_drive_delay 0.1
 # Lead that the trim stage sets on the routed database at the slow corner,
 # where a release's layout runs it (release 1.0 does not)
 set sram_trim_aim     0.9

@@ -342,7 +342,8 @@ foreach branch $built {
       # One delay cell a leaf for the whole shortfall, resized by a later
       # try in either direction rather than stacked
       if {![info exists leaf_delay($name)]} {
-        lassign [delay_cell [expr {-$miss}]] master leaf_delay($name)
+        lassign [delay_cell [expr {-$miss - ($sram_leaf_drive ne "" ? $sram_leaf_drive_delay : 0.0)}]] \
+          master leaf_delay($name)
         set leaves {}
         foreach inst $registers {
           dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [iterm_pin [$inst findITerm CLK]]
@@ -352,6 +353,13 @@ foreach branch $built {
         dict for {net loads} $leaves {
           insert_buffer -buffer_cell $master -load_pins $loads \
             -buffer_name ${name}_late_$leaf -net_name ${name}_late_${leaf}_net
+          if {$sram_leaf_drive ne ""} {
+            # A delay cell's single-strength output gave up to 159 ps of
+            # clock slew at the typical corner on a full leaf, over the
+            # specification's 150 ps: a buffer behind it drives the leaf
+            insert_buffer -buffer_cell $sram_leaf_drive -load_pins $loads \
+              -buffer_name ${name}_drive_$leaf -net_name ${name}_drive_${leaf}_net
+          }
           incr leaf
         }
         foreach inst [$block getInsts] {
@@ -437,6 +445,7 @@ report_stage_timing cts
 report_sram_leads cts
 report_port_clocks cts
 report_clock_skew
+report_clock_slews cts
 
 write_db  $::env(LAYOUT_DIR)/4_cts.odb
 write_def $::env(LAYOUT_DIR)/4_cts.def

@@ -46,6 +46,7 @@ proc report_scenes {stage} {
   }
 }
 report_scenes extracted
+report_clock_slews extracted
 
 proc worst_slack_pin {pin} {
   set worst 1e9

@@ -11,6 +11,10 @@ set place_keep_repair 1
 # falls short, rather than a buffer a leaf and a try with a delay cell behind
 # it: the release 1.0 leaf buffers drew 4.0 of the branches' 5.4 mW.
 set sram_leaf_cells   delay
+# A delay cell's single-strength output drove a full leaf to 159 ps of
+# clock slew at the typical corner, over the specification's 150 ps: a
+# buffer of twice the strength stands behind each one and drives the leaf.
+set sram_leaf_drive   sg13g2_buf_2
 
 # The lead is aimed higher at the tree stage, and the trim stage sets it
 # again on the routed database, which the window allows since the routed

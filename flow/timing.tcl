@@ -186,3 +186,30 @@ proc legalize_only {cells} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# ---- clock slew ------------------------------------------------------------------
+
+# Worst clock slew at the registers' clock pins at the typical corner, where
+# the specification limits it to 150 ps, and how many pins exceed that
+proc report_clock_slews {stage} {
+  set worst 0.0
+  set worst_pin ""
+  set over  0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} continue
+    with_output_to_variable text { report_slews -scene typ -digits 4 $pin }
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+      error "timing: no slew read at [get_full_name $pin]: $text"
+    }
+    set slew [expr {max($rise, $fall)}]
+    incr count
+    if {$slew > 0.15} { incr over }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "%s: clock slew at typ, worst %.4f ns of %d register clock pins at %s, %d over 0.15 ns" \
+    $stage $worst $count $worst_pin $over]
+}

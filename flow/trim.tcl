@@ -256,6 +256,7 @@ foreach branch $found {
   set leads [port_leads $ports]
   puts [format "trim: %-32s after  %s" $buffer [join [lmap lead $leads { format %.3f $lead }] " "]]
 }
+report_clock_slews trim
 
 if {$changed_any} {
   filler_placement -prefix FILL_ [concat $decap_cells $fill_cells]
