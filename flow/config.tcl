@@ -57,10 +57,12 @@ set sram_branch_cell  sg13g2_buf_16
 # 1.0 a buffer a leaf and a try, with a delay cell behind it for more than
 # 0.15 ns ("buffer"), or one delay cell a leaf, resized by later tries ("delay")
 set sram_leaf_cells   buffer
-# In the "delay" mode, a buffer behind each leaf's delay cell to drive the
-# leaf, with its rough delay at the slow corner (none in release 1.0)
-set sram_leaf_drive       ""
-set sram_leaf_drive_delay 0.1
+# In the "delay" mode, the most clock pins that one leaf delay cell drives;
+# a leaf with more gets a cell for each share (0: no limit)
+set sram_leaf_pins    0
+# In the "delay" mode, where the nearest cell leaves a branch short or over
+# by more than the tolerance, a share of its leaves takes the next cell
+set sram_leaf_share   0
 # Lead that the trim stage sets on the routed database at the slow corner,
 # where a release's layout runs it (release 1.0 does not)
 set sram_trim_aim     0.9
@@ -69,6 +71,8 @@ set sram_trim_aim     0.9
 
 set setup_margin      0.05
 set hold_margin       0.1
+# Hold margin of the tree stage alone, if other than hold_margin
+set tree_hold_margin  ""
 
 # ---- spare cells -----------------------------------------------------------
 

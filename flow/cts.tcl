@@ -115,6 +115,18 @@ proc delay_cell {wanted} {
   return $best
 }
 
+# The next delay cell up (1) or down (-1) from a delay, with its delay, or
+# an empty name past either end
+proc next_delay_cell {delay direction} {
+  set cells {sg13g2_buf_1 0.09 sg13g2_dlygate4sd1_1 0.30 sg13g2_dlygate4sd2_1 0.37 sg13g2_dlygate4sd3_1 0.70}
+  set delays [dict values $cells]
+  set index  [expr {[lsearch -real $delays $delay] + $direction}]
+  if {$index < 0 || $index >= [llength $delays]} {
+    return [list "" 0.0]
+  }
+  list [lindex [dict keys $cells] $index] [lindex $delays $index]
+}
+
 # A branch starts at a root buffer beside the clock pad and runs to the
 # SRAM through buffers at most one step apart. Its last buffer drives the
 # SRAM's clock pins alone.
@@ -177,6 +189,27 @@ proc net_driver {net} {
     }
   }
   error "cts: [$net getName] has no driver"
+}
+
+# A leaf's clock pins in groups of at most the given number (none: one
+# group), split along x, each for a delay cell of its own
+proc leaf_groups {loads most} {
+  if {$most <= 0 || [llength $loads] <= $most} {
+    return [list $loads]
+  }
+  set placed {}
+  foreach pin $loads {
+    lassign [[$::block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+    lappend placed [list $x $pin]
+  }
+  set sorted [lmap entry [lsort -integer -index 0 $placed] { lindex $entry 1 }]
+  set count  [expr {int(ceil([llength $loads] / double($most)))}]
+  set size   [expr {int(ceil([llength $loads] / double($count)))}]
+  set groups {}
+  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+    lappend groups [lrange $sorted $first [expr {$first + $size - 1}]]
+  }
+  return $groups
 }
 
 # Lead of a branch over the mean clock arrival of its pin registers
@@ -337,13 +370,12 @@ foreach branch $built {
   for {set try 0} {1} {incr try} {
     set lead [branch_lead $sram $pins $registers]
     set miss [expr {$lead - $sram_clock_lead}]
-    if {abs($miss) < $lead_tolerance || $try == 4} break
+    if {abs($miss) < $lead_tolerance || $try == 4 || [info exists leaf_share($name)]} break
     if {$sram_leaf_cells eq "delay" && ($miss < 0 || [info exists leaf_delay($name)])} {
       # One delay cell a leaf for the whole shortfall, resized by a later
       # try in either direction rather than stacked
       if {![info exists leaf_delay($name)]} {
-        lassign [delay_cell [expr {-$miss - ($sram_leaf_drive ne "" ? $sram_leaf_drive_delay : 0.0)}]] \
-          master leaf_delay($name)
+        lassign [delay_cell [expr {-$miss}]] master leaf_delay($name)
         set leaves {}
         foreach inst $registers {
           dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [iterm_pin [$inst findITerm CLK]]
@@ -351,16 +383,11 @@ foreach branch $built {
         set leaf 0
         set leaf_cells($name) {}
         dict for {net loads} $leaves {
-          insert_buffer -buffer_cell $master -load_pins $loads \
-            -buffer_name ${name}_late_$leaf -net_name ${name}_late_${leaf}_net
-          if {$sram_leaf_drive ne ""} {
-            # A delay cell's single-strength output gave up to 159 ps of
-            # clock slew at the typical corner on a full leaf, over the
-            # specification's 150 ps: a buffer behind it drives the leaf
-            insert_buffer -buffer_cell $sram_leaf_drive -load_pins $loads \
-              -buffer_name ${name}_drive_$leaf -net_name ${name}_drive_${leaf}_net
+          foreach group [leaf_groups $loads $sram_leaf_pins] {
+            insert_buffer -buffer_cell $master -load_pins $group \
+              -buffer_name ${name}_late_$leaf -net_name ${name}_late_${leaf}_net
+            incr leaf
           }
-          incr leaf
         }
         foreach inst [$block getInsts] {
           if {[string match ${name}_late_* [$inst getName]]} { lappend leaf_cells($name) [$inst getName] }
@@ -385,10 +412,26 @@ foreach branch $built {
           }
         } else {
           lassign [delay_cell $wanted] master delay
-          if {$delay == $leaf_delay($name)} break
-          set leaf_delay($name) $delay
-          foreach cell $leaf_cells($name) {
-            [$block findInst $cell] swapMaster [$db findMaster $master]
+          if {$delay == $leaf_delay($name)} {
+            # The next cell would overshoot further than this one falls
+            # short: a share of the leaves takes it, in proportion to the
+            # miss, and the branch is then left as it is
+            if {!$sram_leaf_share || [info exists leaf_share($name)]} break
+            lassign [next_delay_cell $delay [expr {$miss < 0 ? 1 : -1}]] master next
+            if {$master eq ""} break
+            set cells $leaf_cells($name)
+            set count [expr {int(round(min(1.0, abs($miss) / abs($next - $delay)) * [llength $cells]))}]
+            if {$count == 0} break
+            foreach cell [lrange $cells 0 [expr {$count - 1}]] {
+              [$block findInst $cell] swapMaster [$db findMaster $master]
+            }
+            set leaf_share($name) $count
+            set master "$master on $count of [llength $cells] leaves"
+          } else {
+            set leaf_delay($name) $delay
+            foreach cell $leaf_cells($name) {
+              [$block findInst $cell] swapMaster [$db findMaster $master]
+            }
           }
         }
       }
@@ -436,7 +479,7 @@ report_stage_timing tree
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [expr {$tree_hold_margin eq "" ? $hold_margin : $tree_hold_margin}]
 detailed_placement
 check_placement
 

@@ -140,6 +140,22 @@ proc leaf_cells {buffer} {
   expr {[llength $second] ? $second : $first}
 }
 
+proc by_delay {a b} {
+  expr {[cell_delay [[$a getMaster] getName]] < [cell_delay [[$b getMaster] getName]] ? -1 :
+        [cell_delay [[$a getMaster] getName]] > [cell_delay [[$b getMaster] getName]] ? 1 : 0}
+}
+
+# The cell with the next longer delay, or an empty name
+proc next_cell {master} {
+  set found ""
+  dict for {name delay} $::trim_cells {
+    if {$delay > [cell_delay $master] && ($found eq "" || $delay < [cell_delay $found])} {
+      set found $name
+    }
+  }
+  return $found
+}
+
 proc add_delay {buffer master name} {
   set input [$buffer findITerm A]
   set net   [$input getNet]
@@ -202,12 +218,30 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
       }
       set leaves [leaf_cells $buffer]
       if {[llength $leaves]} {
-        set master [nearest_cell [expr {[cell_delay [[[lindex $leaves 0] getMaster] getName]] - $change}]]
-        if {$master ne [[[lindex $leaves 0] getMaster] getName]} {
+        # Leaves by their cell's delay, the shortest first
+        set leaves [lsort -command by_delay $leaves]
+        set lowest [[[lindex $leaves 0] getMaster] getName]
+        set master [nearest_cell [expr {[cell_delay $lowest] - $change}]]
+        set uniform [expr {$lowest eq [[[lindex $leaves end] getMaster] getName]}]
+        if {$uniform && $master ne $lowest} {
           foreach leaf $leaves {
             lappend edits [list resize $leaf $master $change]
           }
           continue
+        }
+        # Otherwise a share of the leaves with the shortest cell takes the
+        # next one, in proportion to the shortfall
+        set next [next_cell $lowest]
+        if {$sram_leaf_share && $next ne ""} {
+          set step  [expr {[cell_delay $next] - [cell_delay $lowest]}]
+          set count [expr {int(round(min(1.0, -$change / $step) * [llength $leaves]))}]
+          set taken 0
+          foreach leaf $leaves {
+            if {$taken == $count || [[$leaf getMaster] getName] ne $lowest} break
+            lappend edits [list resize $leaf $next $change]
+            incr taken
+          }
+          if {$taken} continue
         }
       }
       puts [format "trim: %s leads by %.3f ns and has no cell to take delay from" $buffer_name $lead]
