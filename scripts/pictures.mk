@@ -41,3 +41,14 @@ congestion-pictures:
 	@mkdir -p $(PICTURES_DIR)
 	$(call congestion_picture,congestion_r11,$(PICTURES_R11),)
 	$(call congestion_picture,congestion_r12,$(R12_LAYOUT_DIR),$(R12_SETTINGS))
+
+# The README's layout picture: release 1.2's final picture from the flow,
+# reduced to 800 pixels and 64 colors
+.PHONY: routed-picture
+
+routed-picture:
+	@test -s $(R12_LAYOUT_DIR)/aubisque_final.png || { echo "routed-picture: $(R12_LAYOUT_DIR)/aubisque_final.png is missing"; exit 1; }
+	@mkdir -p $(PICTURES_DIR)
+	$(PICTURE_SHRINK) $(R12_LAYOUT_DIR)/aubisque_final.png -resize 800x800 -dither None -colors 64 \
+	    PNG8:$(PICTURES_DIR)/aubisque_r12_routed.png
+	@echo "routed-picture: $(PICTURES_DIR)/aubisque_r12_routed.png, $$(stat -c %s $(PICTURES_DIR)/aubisque_r12_routed.png) bytes"
