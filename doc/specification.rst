@@ -820,19 +820,26 @@ The branches, their taps and the register trees are built as section 15
 describes. Where a branch's lead falls short, each leaf of its pin registers
 takes one delay cell (``sg13g2_buf_1`` or a ``sg13g2_dlygate4sd*`` cell) sized
 for the whole shortfall, and a later try resizes that cell, rather than
-stacking a buffer on every leaf at each try. The tree stage aims the lead at
-0.85 ns. After detailed routing a trim stage times each branch on the global
-routes at the slow corner and brings its lead toward 0.9 ns by resizing the
-leaf cells or the delay cell ahead of the branch's last buffer, and routes
-only the nets of the changed cells again. Every lead must end within the
-window of section 15 (0.6 to 1.0 ns at the slow corner).
+stacking a buffer on every leaf at each try. A delay cell drives at most five
+clock pins, so that the clock slew at a register clock pin stays under the
+150 ps of the clock limits at the typical corner: a leaf of more pins is split
+between two delay cells. Where the nearest delay cell would leave a branch
+more than 0.05 ns off its aim, a share of its leaves, in proportion to the
+miss, takes the next cell. The tree stage aims the lead at 0.9 ns. After
+detailed routing a trim stage times each branch on the global routes at the
+slow corner and brings its lead toward 0.9 ns by resizing the leaf cells, or
+a share of them, or the delay cell ahead of the branch's last buffer, and
+routes only the nets of the changed cells again. Every lead must end within
+the window of section 15 (0.6 to 1.0 ns at the slow corner).
 
 19.3 Hold repair
 ----------------
 
-Hold is repaired on placement and global-route parasitics with a margin of
-0.15 ns, which is 50 ps more than in release 1.0, since these read up to
-80 ps more slack at SRAM pins than extraction does. A last round reads the
+Hold is repaired on global-route parasitics with a margin of 0.15 ns, which
+is 50 ps more than in release 1.0, since these read up to 80 ps more slack at
+SRAM pins than extraction does. The tree stage repairs only endpoints that
+miss on placement parasitics, and leaves the margin to the route stage, once
+the leads are set. A last round reads the
 parasitics that sign-off extracts from the repaired layout and puts one delay
 cell ahead of each endpoint still under 0.105 ns. It exists for the long pad
 net of ``pwdata[0]``, whose wire the global routes price about 0.35 ns slower

@@ -4,12 +4,13 @@
 
 # The tree stage sets each SRAM branch's lead on placement parasitics, and
 # routing moves it by up to a quarter nanosecond. This stage times the
-# routed database on its global routes at the slow corner, as the clock
-# report does, and brings each branch's lead to the aim by the delay cell
-# ahead of the branch's last buffer: it resizes the cell, or puts one there,
-# or, for a lead that is short, takes a step off the cell or resizes the
-# delay cells of the pin registers' leaves. Only the changed cells move, and
-# only their nets are routed again. Hold repair then starts from here.
+# routed database on its global routes at the slow corner (the clock report,
+# on the saved database, reads up to 0.05 ns more) and brings each branch's
+# lead to the aim by the delay cell ahead of the branch's last buffer: it
+# resizes the cell, or puts one there, or, for a lead that is short, takes a
+# step off the cell or resizes the delay cells of the pin registers' leaves,
+# all of them or a share. Only the changed cells move, and only their nets
+# are routed again. Hold repair then starts from here.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/config.tcl
