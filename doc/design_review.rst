@@ -111,11 +111,52 @@ E9     low       A clamp in the cycle in which a core reset           The core r
                                                                       that interval (18.1).
 =====  ========  ===================================================  ============================================  ===========================================
 
-4. Status
+4. Review of release 1.2
+========================
+
+The leaf cells of release 1.2 change the clock structure of section 15, so
+sections 15 and 19 of the specification were reviewed against the
+requirements after the layout with split leaves was built, by working
+concrete cases through the text. Each finding is entered below in the same
+form.
+
+=====  ========  ===================================================  ============================================  ===========================================
+ID     Severity  Failing case                                         Fix                                           Cover
+=====  ========  ===================================================  ============================================  ===========================================
+G1     low       A leaf of 12 pins split between two cells leaves     Text: a leaf is split among as many cells as  Pins per leaf cell in the release 1.2
+                 six pins on one, over the five-pin cap.              its pins need at five each, as the tree       layout (1 to 5); sign-off clocks (slew)
+                                                                      stage does.
+G2     medium    A share of a branch's leaves on the next delay       Text: the window bounds the mean lead, and    Sign-off slack (setup and hold, every
+                 cell puts its pin registers 0.07 to 0.33 ns apart,   the pin registers of a branch may spread by   mode, slow, typ and fast) on release 1.2
+                 and single registers may lead by over 1.0 ns.        one cell step; every path is timed.
+G3     medium    A branch that routes above 1.0 ns has no leaf        Text: the trim stage puts a delay cell ahead  Clock report before and after the trim:
+                 cells to shrink, and the text placed no delay        of the last buffer where there is none.       ``u_weight1`` 1.005 to 0.895 ns
+                 cell ahead of the last buffer.
+G4     medium    The lead has no stated measure: global routes        Text: the clock report's measure (late        Clock report on the release layout (0.789
+                 against extraction, derate or none, differ by up     arrivals with derates, global-route           to 0.997 ns at slow)
+                 to 0.25 ns on a branch from the pad.                 parasitics, slow corner) is the window's.
+G5     high      Hold repaired on global routes before the trim can   Text: the ECO stage repairs hold after the    Sign-off slack: hold +0.103 ns over every
+                 go negative once the trim moves a branch's pin       trim in every mode at slow and fast, and the  mode and corner
+                 registers earlier.                                   extracted round after it.
+G6     low       The extracted round, said to exist for one pad net,  Text: the round takes every endpoint under    Hold stage log (140 endpoints, 138 SRAM
+                 takes every SRAM input that extraction reads 45 ps   its margin; the count is reported.            inputs); sign-off routing and drc pass
+                 short of the margin.
+G7     low       At the window's lower end (0.6 ns) an SRAM input     Text: hold repair covers SRAM inputs that     Sign-off hold at SRAM pins (+0.103 ns)
+                 misses hold without a buffer.                        the lead leaves short.
+=====  ========  ===================================================  ============================================  ===========================================
+
+The review also raised the slew limit's corner. Sign-off judges clock slew
+at the typical corner (150 ps), which is where the five-pin rule was
+measured, so no change was made. Its proposal to aim the tree stage at
+0.75 ns was not taken, since the trim stage now brings a lead above the
+window back (G3).
+
+5. Status
 =========
 
 The table gives where each finding stands on the routed chip of release 1.0,
-and for the E rows on that of release 1.1.
+for the E rows on that of release 1.1, and for the G rows on that of
+release 1.2.
 A finding is closed when its covering test or run has passed.
 
 =====  ======  ======================================================================
@@ -157,4 +198,15 @@ E7     closed  ``test=reset_core`` and ``test=reset_apb`` (clamp_reset) pass on 
 E8     closed  ``test=reset_apb`` (clamp_race): a clear before, in and after the set
                cycle leaves 1, 1 and 0
 E9     closed  ``test=reset_apb`` (clamp_reset) passes on 1.1
+G1     closed  leaf cells drive 1 to 5 pins in the release 1.2 layout; sign-off
+               clocks pass (slew, typical corner)
+G2     closed  sign-off slack passes on release 1.2 in every mode and corner
+G3     closed  the trim stage moved ``u_weight1`` from 1.005 to 0.895 ns (clock
+               report)
+G4     open    the window is judged by the clock report (0.789 to 0.997 ns); the
+               trim stage still measures midway between early and late arrivals
+               and reads up to 0.05 ns less
+G5     closed  sign-off hold +0.103 ns over every mode and corner on release 1.2
+G6     closed  140 endpoints in the extracted round; sign-off routing and drc pass
+G7     closed  sign-off hold at SRAM pins +0.103 ns on release 1.2
 =====  ======  ======================================================================

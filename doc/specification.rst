@@ -823,14 +823,21 @@ for the whole shortfall, and a later try resizes that cell, rather than
 stacking a buffer on every leaf at each try. A delay cell drives at most five
 clock pins, so that the clock slew at a register clock pin stays under the
 150 ps of the clock limits at the typical corner: a leaf of more pins is split
-between two delay cells. Where the nearest delay cell would leave a branch
-more than 0.05 ns off its aim, a share of its leaves, in proportion to the
-miss, takes the next cell. The tree stage aims the lead at 0.9 ns. After
-detailed routing a trim stage times each branch on the global routes at the
-slow corner and brings its lead toward 0.9 ns by resizing the leaf cells, or
-a share of them, or the delay cell ahead of the branch's last buffer, and
-routes only the nets of the changed cells again. Every lead must end within
-the window of section 15 (0.6 to 1.0 ns at the slow corner).
+among as many delay cells as that needs. Where the nearest delay cell would
+leave a branch more than 0.05 ns off its aim, a share of its leaves, in
+proportion to the miss, takes the next cell, so the pin registers of one
+branch may lie up to one cell step (0.07 to 0.33 ns) apart. The tree stage
+aims the lead at 0.9 ns. After detailed routing a trim stage times each
+branch on the global routes at the slow corner and brings its lead toward
+0.9 ns by resizing the leaf cells, or a share of them, or by resizing or
+placing a delay cell ahead of the branch's last buffer, and routes only the
+nets of the changed cells again.
+
+The window of section 15 (0.6 to 1.0 ns at the slow corner) bounds each
+branch's mean lead as the clock report measures it on the final layout: late
+arrivals with the 5% derates, on global-route parasitics. Every lead must end
+within it. The spread of single pin registers is left to the timing of every
+path in every mode and corner.
 
 19.3 Hold repair
 ----------------
@@ -839,11 +846,15 @@ Hold is repaired on global-route parasitics with a margin of 0.15 ns, which
 is 50 ps more than in release 1.0, since these read up to 80 ps more slack at
 SRAM pins than extraction does. The tree stage repairs only endpoints that
 miss on placement parasitics, and leaves the margin to the route stage, once
-the leads are set. A last round reads the
-parasitics that sign-off extracts from the repaired layout and puts one delay
-cell ahead of each endpoint still under 0.105 ns. It exists for the long pad
-net of ``pwdata[0]``, whose wire the global routes price about 0.35 ns slower
-than extraction does.
+the leads are set. The ECO stage repairs again after the trim, in every mode
+at the slow and the fast corner, since the trim moves pin registers' clocks.
+A last round reads the parasitics that sign-off extracts from the repaired
+layout and puts one delay cell ahead of each endpoint still under 0.105 ns,
+and its log gives their number. It was added for the long pad net of
+``pwdata[0]``, whose wire the global routes price about 0.35 ns slower than
+extraction does, and it also takes the SRAM inputs that extraction reads
+short. SRAM inputs that the lead alone leaves short of hold, as at the
+window's lower end, are covered by this repair.
 
 19.4 Test
 ---------

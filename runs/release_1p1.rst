@@ -222,7 +222,8 @@ in the design (the number of latches follows the new stitching), but outside
 the search. Should a register of release 1.2 still load functional data in
 shift, the mode would be searched again, and the same two kinds would return
 with about one line per register with an asynchronous clear and one per
-lockup latch.
+lockup latch. The release 1.2 record (section 8) gives the measured outcome:
+the check skips the mode, with the same note as for release 1.0.
 
 6. Tests
 ========

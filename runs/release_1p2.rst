@@ -78,6 +78,25 @@ t5      margins 0.1 ns and a repair round on extracted       fewer hold buffers,
 t6      margins 0.15 ns, extracted round margin 0.105 ns     t5 added 3,779 cells
 t7      extracted round delays only the endpoints under      t6's whole-design repair added 1,006 cells for
         its margin                                           3 endpoints under the margin
+t8      a ``sg13g2_buf_2`` behind every leaf delay cell      t7's clock slew miss at sign-off (section 9)
+t9      leaves of pin registers alone: delay cell ahead of   t8 added 454 buffers and 451 hold buffers
+        the tree's leaf buffer; shared leaves: buffer
+        behind the delay cell above five pins
+t10     no leaf buffers; a leaf of more than five pins       t9's hold buffers; five pins measured at most
+        split between two delay cells                        134 ps (section 4)
+t11     tree stage aims the lead at 0.9 ns, as the trim      t10's tree-stage leads at 0.74 to 0.88 ns, and
+                                                             its hold repair at those leads
+t12     a share of a branch's leaves takes the next delay    t11's branches left up to 0.14 ns short by the
+        cell at the tree stage                               0.07 to 0.33 ns steps between delay cells
+t13     the same shares in the trim stage                    t12's ``u_model4`` lead left at 0.75 ns
+t14     t9's delay cell ahead of the tree's leaf buffer,     t13's cells (33,645), 145 over the target
+        with t13's settings
+p1-p3   setup repair margin 1.3 ns (p1), leaves split        cells: which of the repair and split cells
+        above six pins (p2), both (p3), to the ECO stage     can go
+q1-q3   tree-stage hold margin 0.05 ns with setup margin     hold repair before routing, at leads that
+        1.3 (q1) or 1.4 (q2), and 0.0 with 1.3 (q3)          routing and the trim then move
+t15     q3's settings: setup margin 1.3 ns, tree-stage       release layout
+        hold margin 0, with t13's leaves
 ======  ===================================================  ===============================================
 
 The figures of each run follow.
@@ -94,8 +113,74 @@ t4      3         97%       2,516,957     +1.752    +0.150    1,950         32,9
 t5      2         96%       n/r           +1.678    +0.140    5,072         36,044  extracted round's scenes
                                                                                     lacked parasitics
 t6      3         97%       n/r           n/r       n/r       2,956         n/r     1,006 cells added
-t7      3         97%       2,516,990     +1.752    +0.150    1,953         32,922  release layout
+t7      3         97%       2,516,990     +1.752    +0.150    1,953         32,922  sign-off: clock slew
+                                                                                    158.5 ps at typ
+t8      1         94%       n/r           +1.654    +0.101    2,404         33,867  slew 87 ps; cells over
+t9      n/r       n/r       n/r           n/r       n/r       2,802 (ECO)   n/r     hold buffers up
+t10     0         97%       n/r           n/r       n/r       2,485         33,901  slew 130 ps; cells over
+t11     3         99%       n/r           n/r       n/r       2,286         33,817  cells over
+t12     n/r       n/r       n/r           n/r       n/r       2,087         33,613  cells over
+t13     n/r       n/r       n/r           n/r       n/r       2,118         33,645  slew 134 ps; cells over
+t14     n/r       n/r       n/r           n/r       n/r       2,548 (ECO)   33,994  hold buffers up
+                                                                            (ECO)
+p1      n/r       n/r       n/r           +1.500    +0.150    2,218 (ECO)   33,493  at the ECO stage
+p2      n/r       n/r       n/r           +1.623    +0.150    2,195 (ECO)   33,711  at the ECO stage
+p3      n/r       n/r       n/r           +1.786    +0.150    2,138 (ECO)   33,536  at the ECO stage
+q1      n/r       n/r       n/r           +1.504    +0.150    1,985 (ECO)   33,273  at the ECO stage
+q2      n/r       n/r       n/r           +1.467    +0.150    1,870 (ECO)   33,432  at the ECO stage
+q3      n/r       n/r       n/r           +1.500    +0.150    1,916 (ECO)   33,207  at the ECO stage
+t15     1         94%       see s. 9      +1.498    +0.150    2,056         33,347  release layout;
+                                                                                    slew 136.5 ps
 ======  ========  ========  ============  ========  ========  ============  ======  ==========================
+
+Runs t8 to t15 were built in the working build folder from the scripts of
+commits after ``05b3561`` up to ``a6d3b35``, each in 5 to 7 minutes at 8
+threads; p1 to p3 and q1 to q3 ran side by side at 4 threads each, in
+folders of their own, up to the ECO stage (6_eco), so their hold buffers and
+cells lack the extracted round's few. "n/r" marks a figure that was not read
+before the folder was reused. The slew is the worst clock slew at a register
+clock pin at the typical corner on the parasitics that sign-off extracted
+for the hold round, as the hold stage reports it (section 4). The setup and
+hold of t8 are the trim stage's, on global routes.
+
+What each run showed:
+
+- t8 fixed the slew (87 ps), but the buffer behind each of the 454 leaf cells
+  added its own 0.1 ns to the leaf, the tree stage's leads came out lower,
+  and hold repair added 451 buffers at SRAM inputs: 2,404 hold buffers and
+  33,867 cells, over the cell target.
+- t9 gave the 190 leaves that hold pin registers only a delay cell ahead of
+  the tree's own leaf buffer, which keeps driving the leaf, and a buffer only
+  where a delay cell would drive more than five pins. The tree stage's leads
+  fell to 0.76 to 0.88 ns against its aim of 0.85 ns, and its hold repair put
+  2,802 hold buffers in by the ECO stage.
+- t10 put no buffer on a leaf: a leaf of more than five pins gets two delay
+  cells, each driving half of it, and all of a branch's leaf cells are of one
+  kind, as in t7. The slew came to 130 ps, but the tree stage's leads were
+  0.74 to 0.88 ns, and 2,485 hold buffers followed.
+- t11 aimed the tree stage at 0.9 ns, the trim stage's aim, since the tree
+  stage's own hold repair sees the tree stage's lead. The nearest delay cell
+  still left three branches at 0.76 to 0.80 ns: 2,286 hold buffers.
+- t12 and t13 let a share of a branch's leaves take the next delay cell, in
+  proportion to the miss, first in the tree stage and then in the trim stage.
+  Every tree-stage lead came within 0.854 to 0.913 ns, and hold buffers fell
+  to 2,087 and 2,118, with cells at 33,613 and 33,645.
+- t14 repeated t9's delay cell ahead of the tree's leaf buffer on t13's
+  settings: 2,548 hold buffers at the ECO stage, so the idea was dropped. Its
+  cause was not found.
+- p1 to p3: a setup repair margin of 1.3 ns, the target, in place of 1.4 ns
+  (release 1.0's slack), took 120 to 160 repair buffers off and left +1.50
+  ns on global routes; splitting leaves only above six pins saved 70 clock
+  cells but left the cells near the target.
+- q1 to q3: with the tree stage's hold margin cut to 0.05 or 0 ns, the route
+  stage repairs on global routes most of what the tree stage repaired on
+  placement parasitics, and the ECO stage's counts fell by 230 to 300 hold
+  buffers against the same settings with the full margin. q3 had the fewest
+  cells.
+- t15 is q3's settings in the release flow, with the extracted round, which
+  delayed 140 endpoints, 138 of them SRAM inputs (77 ``sg13g2_buf_1``, 62 ``sg13g2_dlygate4sd1_1``,
+  one ``sg13g2_dlygate4sd2_1``) from as low as -0.011 ns to +0.105 ns or
+  more.
 
 In t4 the sign-off command ran with ``--only parasitics,slack,crossings,power``
 on the layout. It gave setup +1.761 ns and hold +0.111 ns everywhere except two
@@ -151,14 +236,14 @@ mostly in narrow vertical stripes.
 .. image:: congestion_r12.png
    :width: 400
 
-4. SRAM clock leads
-===================
+4. SRAM clock leads and clock slew
+==================================
 
 The leads are the clock report's (``make clock-report``, global-route
 parasitics): the mean clock of each port's pin registers less the arrival at
 its clock pin. Before and after the trim are the route and trim stage
-databases, and final is the release layout. Release 1.1's are from its own
-clock report.
+databases of t15, and final is the release layout. Release 1.1's are from its
+own clock report.
 
 The table gives each SRAM clock pin's lead in ns at the slow and the fast
 corner.
@@ -166,62 +251,108 @@ corner.
 ================  ========  ======  =====  =====  ========  ======  =====  =====
 SRAM pin          1.1 slow  before  after  final  1.1 fast  before  after  final
 ================  ========  ======  =====  =====  ========  ======  =====  =====
-u_model4/A_CLK    0.802     0.759   0.941  0.941  0.382     0.290   0.374  0.374
-u_model4/B_CLK    0.796     0.766   0.948  0.949  0.381     0.292   0.376  0.377
-u_fifo_in/A_CLK   0.735     0.974   0.974  0.974  0.333     0.446   0.446  0.446
-u_fifo_in/B_CLK   0.915     0.805   0.805  0.805  0.369     0.339   0.339  0.339
-u_fifo_out/A_CLK  0.763     0.962   0.962  0.960  0.386     0.441   0.441  0.441
-u_fifo_out/B_CLK  0.774     0.829   0.829  0.829  0.362     0.384   0.384  0.384
-u_model0/A_CLK    0.750     0.901   0.901  0.900  0.344     0.433   0.433  0.433
-u_model0/B_CLK    0.751     0.898   0.898  0.898  0.344     0.432   0.432  0.432
-u_model1/A_CLK    0.681     0.945   0.945  0.947  0.334     0.449   0.449  0.450
-u_model1/B_CLK    0.676     0.947   0.947  0.949  0.332     0.451   0.451  0.452
-u_model2/A_CLK    0.724     0.933   0.933  0.932  0.369     0.462   0.462  0.462
-u_model2/B_CLK    0.723     0.931   0.931  0.930  0.368     0.462   0.462  0.462
-u_model3/A_CLK    0.908     0.906   0.906  0.906  0.297     0.336   0.336  0.336
-u_model3/B_CLK    0.893     0.920   0.920  0.920  0.292     0.345   0.345  0.345
-u_weight0/A_CLK   0.838     0.922   0.922  0.922  0.301     0.369   0.369  0.369
-u_weight0/B_CLK   0.835     0.925   0.925  0.925  0.303     0.371   0.371  0.371
-u_weight1/A_CLK   0.826     0.964   0.964  0.962  0.428     0.467   0.467  0.466
-u_weight1/B_CLK   0.817     0.963   0.963  0.961  0.423     0.469   0.469  0.468
+u_model4/A_CLK    0.802     0.804   0.955  0.956  0.382     0.330   0.397  0.397
+u_model4/B_CLK    0.796     0.792   0.941  0.942  0.381     0.324   0.390  0.390
+u_fifo_in/A_CLK   0.735     0.912   0.788  0.789  0.333     0.413   0.354  0.355
+u_fifo_in/B_CLK   0.915     0.950   0.954  0.956  0.369     0.417   0.420  0.420
+u_fifo_out/A_CLK  0.763     0.949   0.949  0.950  0.386     0.453   0.452  0.453
+u_fifo_out/B_CLK  0.774     0.964   0.860  0.860  0.362     0.438   0.397  0.397
+u_model0/A_CLK    0.750     0.996   0.996  0.997  0.344     0.486   0.486  0.487
+u_model0/B_CLK    0.751     0.993   0.993  0.995  0.344     0.486   0.486  0.486
+u_model1/A_CLK    0.681     0.968   0.968  0.970  0.334     0.468   0.468  0.469
+u_model1/B_CLK    0.676     0.966   0.966  0.968  0.332     0.468   0.468  0.469
+u_model2/A_CLK    0.724     0.955   0.955  0.957  0.369     0.486   0.486  0.487
+u_model2/B_CLK    0.723     0.954   0.954  0.956  0.368     0.486   0.486  0.487
+u_model3/A_CLK    0.908     0.981   0.980  0.981  0.297     0.380   0.380  0.381
+u_model3/B_CLK    0.893     0.985   0.984  0.985  0.292     0.385   0.385  0.386
+u_weight0/A_CLK   0.838     0.944   0.944  0.944  0.301     0.408   0.407  0.407
+u_weight0/B_CLK   0.835     0.943   0.942  0.942  0.303     0.407   0.407  0.407
+u_weight1/A_CLK   0.826     1.005   0.895  0.896  0.428     0.486   0.439  0.440
+u_weight1/B_CLK   0.817     0.999   0.894  0.891  0.423     0.485   0.438  0.439
 ================  ========  ======  =====  =====  ========  ======  =====  =====
 
-The tree stage reached 0.80 to 0.94 ns, and routing moved the leads by -0.07
-to +0.04 ns. The trim stage moved one branch, ``u_model4``, whose 0.76 ns it
-brought to 0.94 ns by making its 51 leaf cells ``sg13g2_dlygate4sd3_1`` and
-putting a ``sg13g2_buf_1`` ahead of its last buffer. It left ``u_fifo_in``'s
-``clk_core`` branch at 0.81 ns, since the next leaf cell would have
-overshot. Every lead is within 0.6 to 1.0 ns at the slow corner. At the fast
-corner the leads are 0.34 to 0.47 ns, against 0.29 to 0.45 ns in release 1.1.
+The tree stage aimed every branch at 0.9 ns and reached 0.85 to 0.91 ns on
+its own placement parasitics, with a share of the leaves of four branches
+on the next delay cell (section 2, t12). The trim stage then moved four
+branches: ``u_model4`` up by putting 33 of its 78 leaf cells on
+``sg13g2_dlygate4sd3_1``, and the ``clk_if`` branches of both FIFOs and the
+``u_weight1`` branch down by a ``sg13g2_buf_1`` ahead of the last buffer.
+``u_weight1`` had routed to 1.005 ns, over the window. Every final lead is
+within 0.6 to 1.0 ns at the slow corner (0.789 to 0.997 ns), and the leads
+are 0.355 to 0.487 ns at the fast corner, against 0.29 to 0.43 ns in release
+1.1.
+
+The trim stage's own measure of the lead, on the incremental global routes
+before detailed routing, reads up to 0.05 ns less than the clock report on
+the saved database (``u_model0``: 0.949 ns in the trim log, 0.996 ns in the
+report), so that the highest lead, 0.997 ns, ends 3 ps under the window's
+top although the trim aims at 0.9 ns. The clock report takes each arrival
+late, with the 5% derate, and the trim takes it midway between early and
+late, so the derate on the pin registers' longer insertion (about 2.3 ns
+against 1.3 ns at the SRAM pin) adds about 0.05 ns to the report's lead. The
+trim stage does not yet use the report's measure (design review, G4).
+
+Clock slew. The recorded run of t7 failed the clock slew limit (158.5 ps at
+the typical corner, section 9) on clock pins that one leaf delay cell drove
+alone. A timing run of t7's twin (the layout with its settings, rebuilt as a
+probe) on extracted typical-corner parasitics gave the worst slew behind
+each of its 454 leaf cells, by the cell's pin count:
+
+====  =======  ==========  =============
+Pins  Leaves   Worst (ps)  Over 150 ps
+====  =======  ==========  =============
+1-3   129       93.2       0
+4     27       100.3       0
+5     34       133.6       0
+6     65       139.1       0
+7     83       145.2       0
+8     116      159.3       26 leaves
+====  =======  ==========  =============
+
+Every cell type (``sg13g2_buf_1`` and the three ``sg13g2_dlygate4sd*_1``)
+missed on its eight-pin leaves only. Release 1.2 now splits a leaf of more
+than five pins between two delay cells of the branch's kind, each driving
+half of it (``sram_leaf_pins`` in ``flow/r12.tcl``), which keeps the margin of
+five pins (134 ps) and adds 264 cells (718 leaf cells where t7 had 454;
+``u_model3``'s branch also has a second layer of 78 ``sg13g2_buf_1``). The tree, trim and hold stages report
+the worst clock slew at a register clock pin at the typical corner
+(``report_clock_slews`` in ``flow/timing.tcl``); on the extracted parasitics
+of the release layout's ECO stage it is 136.5 ps, at
+``u_core.u_fifo_in.a_bm_q[29]``. The sign-off figure is in section 9.
 
 Branch power. In release 1.1 the SRAM clock branches drew 5.432 mW, 4.0 mW of
 it in 651 ``sg13g2_buf_4`` leaf buffers that the tree stage stacked one a try
 on each leaf of the pin registers, with 167 delay cells behind them. Release
-1.2 puts one delay cell on each leaf, sized for the whole shortfall and
-resized on a later try. That gives the same lead (0.80 to 0.97 ns against
-0.68 to 0.92 ns) from 490 cells (454 leaf cells, 21 ``sg13g2_buf_16`` stages,
-11 last buffers, the root and tap buffers and one trim cell), which draw 3.285 mW. The fewer,
-slower cells are therefore used.
+1.2 puts one delay cell on each leaf, or on each part of a split leaf, sized
+for the whole shortfall and resized on a later try. In t7, with 454 leaf
+cells and 490 branch cells in all, the branches drew 3.285 mW. The release
+layout has 834 branch cells (718 leaf cells, 78 second-layer cells on
+``u_model3``'s leaves, 23 ``sg13g2_buf_16`` stages, 11 last buffers, the root
+and tap buffers and three trim cells), which draw 4.191 mW (power check's
+``instances.tsv``, ``scripts/wire_classes.py power``). The fewer, slower cells
+are used, and the split that the slew needs costs 0.9 mW against t7's
+branches.
 
 5. Hold
 =======
 
-Hold is repaired on placement and global-route parasitics with a margin of
-0.15 ns in the tree, route and routed repair stages, and then by the round on
-extracted parasitics (section 2). ``scripts/hold_buffers.py`` counts the hold
-buffers by the pin that each chain of them protects, from the final DEFs:
+Hold is repaired on placement parasitics with no margin at the tree stage,
+then on global routes with a margin of 0.15 ns in the route and routed repair
+stages, and last by the round on extracted parasitics (section 2).
+``scripts/hold_buffers.py`` counts the hold buffers by the pin that each
+chain of them protects, from the final DEFs:
 
 ==============  ===========  ===========
 Place           Release 1.1  Release 1.2
 ==============  ===========  ===========
-SRAM input            1,927        1,219
-scan input              157          431
-flop data               131          257
-other                    24           46
-total                 2,239        1,953
+SRAM input            1,927        1,332
+scan input              157          435
+flop data               131          260
+other                    24           29
+total                 2,239        2,056
 ==============  ===========  ===========
 
-The longer lead took 708 buffers off the SRAM inputs. The larger margin added
+The longer lead took 595 buffers off the SRAM inputs. The larger margin added
 400 on scan inputs and flop data, most of them on the shift paths into the
 pin registers of the SRAMs, whose leaves the lead delays, and on the paths
 between those registers and the others of their unit.
@@ -229,7 +360,7 @@ between those registers and the others of their unit.
 6. Hold buffers, a missed target
 ================================
 
-Three different attempts were made to bring the hold buffers under 1,500
+Five different attempts were made to bring the hold buffers under 1,500
 while every hold slack stays at +0.100 ns or more at sign-off:
 
 1. A longer lead (t3): the lead rose from 0.68-0.92 ns to 0.82-0.91 ns and
@@ -240,15 +371,22 @@ while every hold slack stays at +0.100 ns or more at sign-off:
    global-route repair (t5): it added 1,962 to 3,779 cells, far more than the
    endpoints under the margin (section 2).
 3. A 50 ps larger margin on global routes with a targeted round on extracted
-   parasitics (t7, the release layout): 1,953 buffers, hold +0.111 ns.
+   parasitics (t7): 1,953 buffers, hold +0.111 ns, but that layout's leaf
+   cells broke the clock slew limit.
+4. The tree stage aimed at the trimmed lead, with leaf shares for finer steps
+   (t11 to t13): 2,087 to 2,286 buffers with the split leaves of section 4.
+5. Hold repair left to the global routes, the tree stage repairing only what
+   misses (t15, the release layout): 2,056 buffers.
 
 The cause is the SRAMs' input hold at the fast corner (0.37 ns) against a
 lead that the window of section 15 holds under 1.0 ns at the slow corner,
-which is 0.34 to 0.47 ns at the fast one. With the 5% derates and 50 ps of
+which is 0.36 to 0.49 ns at the fast one. With the 5% derates and 50 ps of
 uncertainty an SRAM input clears about +0.05 ns without a buffer, so most
-SRAM inputs need one to reach +0.1 ns. The 1,219 buffers at SRAM inputs are
-63% of the total. The best figure is t7's 1,953, and the target stands in
-``signoff/pending``.
+SRAM inputs need one to reach +0.1 ns, and the count moves by hundreds with
+a few tens of picoseconds of tree-stage lead (section 2). The 1,332 buffers
+at SRAM inputs are 65% of the total. The fewest of any routed run were t7's
+1,950 to 1,953, on a layout that failed the slew limit; the release layout
+has 2,056, and the target stands in ``signoff/pending``.
 
 7. Release 1.1 against release 1.2
 ==================================
@@ -259,24 +397,24 @@ classes as in the wire and power record, section 2), in um:
 =========================  ============  ============
 Class                               1.1           1.2
 =========================  ============  ============
-clock tree                      160,245       156,625
-scan chain                      111,092       114,462
-SRAM pins                       177,001       154,302
-spare and tie                    62,532        20,061
-pads                             43,427        42,726
-signal                        2,374,680     2,033,085
-clock tree, SRAM branches        68,071        62,391
-scan chain, enable tree          95,958        99,730
+clock tree                      160,245       160,047
+scan chain                      111,092       106,877
+SRAM pins                       177,001       155,078
+spare and tie                    62,532        19,988
+pads                             43,427        42,374
+signal                        2,374,680     2,032,825
+clock tree, SRAM branches        68,071        65,951
+scan chain, enable tree          95,958        91,551
 pads, special wiring              4,270         4,270
-nets with hold buffers          159,271       118,389
-nets with antenna diodes         76,351        43,332
-nets with repair buffers      1,385,427     1,389,150
-total                         2,928,977     2,521,261
-router total                  2,924,707     2,516,991
+nets with hold buffers          159,271       127,154
+nets with antenna diodes         76,351        43,921
+nets with repair buffers      1,385,427     1,387,835
+total                         2,928,977     2,517,188
+router total                  2,924,707     2,512,918
 =========================  ============  ============
 
 Signal wire fell by 342 mm, most of it in ``u_bank`` (-164 mm) and ``u_mbist``
-(-100 mm), the units that had grown most when the placer stopped keeping its
+(-92 mm), the units that had grown most when the placer stopped keeping its
 buffers. Spare and tie wire fell by 42 mm, since fewer tie cells drive the
 reset pins of flops without a reset (596 tie cells against 1,053).
 
@@ -304,29 +442,28 @@ the power checks' ``instances.tsv``, in mW:
 =========================  ============  ============
 Class                               1.1           1.2
 =========================  ============  ============
-clock tree                       13.000        10.900
-flops                            30.309        29.597
+clock tree                       13.000        11.946
+flops                            30.309        29.665
 lockup latches                    0.019         0.019
-logic                             6.796         5.737
-repair buffers                    1.713         1.700
-hold buffers                      0.234         0.328
+logic                             6.796         5.693
+repair buffers                    1.713         1.654
+hold buffers                      0.234         0.307
 scan-enable tree                  0.000         0.000
 tie cells                         0.000         0.000
 spare cells                       0.437         0.419
 antenna diodes                    0.000         0.000
-SRAMs                            69.050        69.039
+SRAMs                            69.050        69.040
 placeholder                       0.000         0.000
 pads                              3.735         3.736
 fill and decap                    0.121         0.121
-clock tree, SRAM branches         5.432         3.285
-total                           125.416       121.596
+clock tree, SRAM branches         5.432         4.191
+total                           125.416       122.600
 =========================  ============  ============
 
-The SRAM clock branches account for 2.15 mW of the 3.82 mW saved. The logic
-draws 1.06 mW and the flops 0.71 mW less on shorter wires, the register clock
-tree (the clock tree
-class less its SRAM branches) 0.05 mW more, and the hold buffers 0.09 mW
-more. The SRAMs and pads are unchanged.
+The SRAM clock branches account for 1.24 mW of the 2.82 mW saved. The logic
+draws 1.10 mW and the flops 0.64 mW less on shorter wires, the register clock
+tree (the clock tree class less its SRAM branches) 0.19 mW more, and the hold
+buffers 0.07 mW more. The SRAMs and pads are unchanged.
 
 Setup and hold by mode and corner, and the static drop on each rail at the
 workload's power, come from the two runs' slack and ir checks
@@ -360,45 +497,53 @@ Cells by class is ``scripts/cell_classes.py`` on the final DEFs:
 ================  ============  ============
 Class                      1.1           1.2
 ================  ============  ============
-logic                   16,927        16,528
+logic                   16,927        16,439
 flops                    5,792         5,794
-clock tree               1,903         1,459
-hold buffers             2,239         1,953
-repair buffers           3,079         4,755
+clock tree               1,903         1,803
+hold buffers             2,239         2,056
+repair buffers           3,079         4,791
 tie cells                1,053           596
-antenna diodes             326           231
+antenna diodes             326           236
 spare cells                636           618
 lockup latches              17            18
-scan-enable tree         1,014           970
-total                   32,986        32,922
+scan-enable tree         1,014           996
+total                   32,986        33,347
 ================  ============  ============
 
-The placer's kept buffers add 1,676 repair buffers, and the leaner leaf delay
-cells and the longer lead take 444 clock cells and 286 hold buffers off. Logic
-fell by 399 cells and tie cells by 457.
+The placer's kept buffers add 1,712 repair buffers. The split leaf delay
+cells (section 4) and the longer lead leave 100 fewer clock cells and 183
+fewer hold buffers than release 1.1. Logic fell by 488 cells and tie cells by
+457.
 
 The 20 worst setup and hold endpoints of each mode, with their class, are in
-``release_1p2_endpoints.rst`` for both releases. In release 1.2 the coder's
-range update holds 14 of the 20 worst setup endpoints of the functional mode
-(+1.761 ns) and the mixer loop the other six, where in release 1.1 the mixer
-loop held 19 (+1.462 ns). The worst hold endpoints of the functional mode
-are registers feeding SRAM pin registers and SRAM inputs at the fast corner
-(+0.111 ns and up), and of the shift mode the scan inputs of SRAM pin
-registers.
+``release_1p2_endpoints.rst`` for both releases. In release 1.2 the mixer
+loop holds 19 of the 20 worst setup endpoints of the functional mode (+1.498
+ns) and the coder's range update the other, as in release 1.1 (+1.462 ns).
+The worst hold endpoints of the functional mode are SRAM inputs at the fast
+corner (+0.103 ns and up) and the ``pwdata[0]`` port paths (+0.114 and
++0.116 ns), and of the shift mode the data and scan inputs of ``u_model4``'s
+pin registers (+0.106 ns and up).
 
 8. Crossings in the shift mode
 ==============================
 
 Release 1.1 needed two crossing entries of scheme ``other`` for the shift
 mode, because its two new flops kept loading functional data while the chains
-shift (release 1.1 record, section 5.1). In release 1.2 the two flops are scan
-flops, and the crossing check of the recorded run lists no crossing in shift
-(``crossings/crossings.tsv`` holds 162 rows in func, 162 in bist and none in
-shift), so ``signoff/aubisque_r12.toml`` has neither entry. It keeps one
-entry, of scheme ``qualified``, for ``u_core.u_apb.snapshot_clamp_seen``, the
-snapshot's clamp-seen bit, which the check listed as unlisted from clk_core
-to pclk in t4 and which the common entry for ``u_core.u_apb.snapshot`` does
-not cover.
+shift, which brought the mode under the check (release 1.1 record, section
+5.1). In release 1.2 the two flops are scan flops, and the crossing check of
+the recorded run skips the mode again, as it did for release 1.0::
+
+    note: mode shift only shifts scan chains, and was not searched
+
+so every register loads its scan input in shift, and ``crossings/crossings.tsv``
+holds 162 rows in func, 162 in bist and none in shift. No shift crossing
+remains, and ``signoff/aubisque_r12.toml`` has neither of release 1.1's two
+shift entries. That the two flops are in the chains is checked by ``make
+layout-targets`` (0 of 5,794 flops outside the chains) and shifted by the
+scan shift simulation. The configuration keeps one entry, of scheme
+``qualified``, for ``u_core.u_apb.snapshot_clamp_seen``, the snapshot's
+clamp-seen bit, which the check listed as unlisted from clk_core to pclk in
+t4 and which the common entry for ``u_core.u_apb.snapshot`` does not cover.
 
 9. Sign-off
 ===========

@@ -28,16 +28,16 @@ aubisque-eco,synth_cells,23421
 aubisque-eco,timed_endpoints,47077
 aubisque-eco,wire_length_um,2.92471e+06
 aubisque-r12,bench_qualities_per_us,17.115
-aubisque-r12,cell_area_um2,633458
+aubisque-r12,cell_area_um2,636366
 aubisque-r12,core_area_um2,5.28191e+06
 aubisque-r12,die_area_um2,9.51722e+06
 aubisque-r12,excepted_endpoints,7506
 aubisque-r12,exceptions,24
-aubisque-r12,hold_slack_ns,0.11133
+aubisque-r12,hold_slack_ns,0.103458
 aubisque-r12,max_delays_ns,9.708
 aubisque-r12,period_ns,9.708
-aubisque-r12,power_mw,121.596
-aubisque-r12,setup_slack_ns,1.76055
+aubisque-r12,power_mw,122.6
+aubisque-r12,setup_slack_ns,1.49837
 aubisque-r12,synth_cells,23421
 aubisque-r12,timed_endpoints,47075
-aubisque-r12,wire_length_um,2.51699e+06
+aubisque-r12,wire_length_um,2.51292e+06
