@@ -112,11 +112,14 @@ signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # The three releases from the sources: the release 1.0 layout and GDS, the
-# release 1.1 change on it and release 1.2 laid out again, then the three
-# sign-offs side by side, each in its own folder, with the checks that
-# sign-off does not make beside them. Release 1.1's timing check through its
-# new cells reads its sign-off's parasitics, so it runs last. Every step runs
-# whatever the others find, and the target fails if any failed.
+# release 1.1 change on it and release 1.2 laid out again, then the
+# sign-offs, each in its own folder, with the checks that sign-off does not
+# make beside them. Release 1.2's sign-off runs beside releases 1.0's and
+# 1.1's, which run one after the other: with all three side by side the
+# machine's 47 GB ran out during their DRC steps and the kernel stopped the
+# release 1.1 run. Release 1.1's timing check through its new cells reads
+# its sign-off's parasitics, so it runs last. Every step runs whatever the
+# others find, and the target fails if any failed.
 SIGNOFF_LOGS = build/signoff/logs
 
 signoff:
@@ -126,12 +129,12 @@ signoff:
 	$(MAKE) r12-gds
 	@echo "signoff: layouts done $$(date -u +%H:%M:%S)"
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	$(SIGNOFF) > $(SIGNOFF_LOGS)/aubisque.log 2>&1 & r10=$$!; \
-	$(SIGNOFF_ECO) > $(SIGNOFF_LOGS)/aubisque-eco.log 2>&1 & r11=$$!; \
+	( $(SIGNOFF) > $(SIGNOFF_LOGS)/aubisque.log 2>&1; first=$$?; \
+	  $(SIGNOFF_ECO) > $(SIGNOFF_LOGS)/aubisque-eco.log 2>&1 && exit $$first ) & older=$$!; \
 	signoff run $(R12_SIGNOFF) > $(SIGNOFF_LOGS)/aubisque-r12.log 2>&1 & r12=$$!; \
 	$(MAKE) own-checks check-floorplan || status=1; \
 	$(MAKE) r12-own-checks || status=1; \
-	wait $$r10 || status=1; wait $$r11 || status=1; wait $$r12 || status=1; \
+	wait $$older || status=1; wait $$r12 || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	for log in aubisque aubisque-eco aubisque-r12; do \
 	    grep -E '^(FAIL|ERROR)  ' $(SIGNOFF_LOGS)/$$log.log; tail -n 1 $(SIGNOFF_LOGS)/$$log.log; \
