@@ -11,45 +11,49 @@ Release 1.2 record
 
 Release 1.2 is release 1.1's logic laid out again on every layer on the same
 die, pads, bond pads and pinout (specification, section 19). The layout of the
-sources of commit ``81d74bc`` is the release layout. Its final DEF has md5
-``b0a4b133`` at 8 threads, and a clean build of that commit in a fresh clone
-with an emptied build folder gave the same file. The same clean build gave
-release 1.0's ``a1f82fad`` and release 1.1's ``222ec1d9``, as before this
-work. The recorded sign-off run on the layout failed on clock slew at
-register clock pins (section 9), so release 1.2 is not signed off.
+sources of commit ``a6d3b35`` (t15 in section 2) is the release layout. Its
+final DEF has md5 ``0b126576`` at 8 threads, and a clean build in a fresh
+clone with an emptied build folder gave the same file, and release 1.0's
+``a1f82fad`` and release 1.1's ``222ec1d9``, as before this work (section
+10). The first release 1.2 layout, t7, failed its recorded sign-off on clock
+slew at register clock pins behind the leaf delay cells. On the release
+layout the recorded run gave SIGNOFF PASS with 31 checks, and the release run
+``--release`` then gave SIGNOFF PASS with 32 checks, the record compared (section 9).
 
 The table gives each target of release 1.2 against release 1.1, with the run
 that measured it. "Sign-off" is ``signoff run signoff/aubisque_r12.toml
---record`` on that layout (section 9), and "targets" is ``make
+--record`` on the release layout (section 9), and "targets" is ``make
 layout-targets`` (``scripts/layout_targets.py``) on the same layout.
 
 =============================================  =====================  =====================  ===========
 Figure                                         Release 1.1            Release 1.2            Run
 =============================================  =====================  =====================  ===========
-Final global-route overflow                    283 tracks, 243 edges  3 tracks, 2 edges      targets
-Tightest area of the final global route        104%                   97%                    targets
-Routed wire (``wire_length_um``)               2,924,710 um           2,516,991 um           sign-off
-Power on the workload (``power_mw``)           125.42 mW              121.60 mW              sign-off
-Worst hold, every mode and corner              +0.074 ns              +0.111 ns              sign-off
-Worst setup, every mode and corner             +1.462 ns              +1.761 ns              sign-off
-Hold buffers                                   2,239                  1,953 (missed)         targets
-Standard cells without fill and decap          32,986                 32,922                 targets
+Final global-route overflow                    283 tracks, 243 edges  1 track, 1 edge        targets
+Tightest area of the final global route        104%                   94%                    targets
+Routed wire (``wire_length_um``)               2,924,710 um           2,512,918 um           sign-off
+Power on the workload (``power_mw``)           125.42 mW              122.6 mW               sign-off
+Worst hold, every mode and corner              +0.074 ns              +0.103 ns              sign-off
+Worst setup, every mode and corner             +1.462 ns              +1.498 ns              sign-off
+Hold buffers                                   2,239                  2,056 (missed)         targets
+Standard cells without fill and decap          32,986                 33,347                 targets
 Flops outside the scan chains                  2                      0                      targets
 Chain lengths                                  721 to 732             722 to 732             targets
 Spare clusters with every cell unused          103 of 106             103 of 103             targets
-Farthest flop from a wholly unused cluster     191.7 um               131.8 um               targets
+Farthest flop from a wholly unused cluster     191.7 um               130.6 um               targets
 =============================================  =====================  =====================  ===========
 
 The macro placement, the power grid and the clock structure of the
 specification's section 15 are kept: the branches, their taps and the trees
 are built as before, and release 1.2 changes only the cells that make up a
 short lead on the pin registers' leaves and sets the leads again after
-routing. No design review was run, since neither macro placement nor the
-clock structure changed.
+routing. Since the leaf cells change how section 15's leads are made, the
+changed text was reviewed once the split leaves were built (design review,
+section 4): seven findings, six closed on the release layout and one open
+(the trim stage's measure of the lead, section 4).
 
 The spare clusters are planned from the placed flops as in release 1.0, which
 gives 103 clusters on this placement against 106 on release 1.0's. The hold
-buffer target of 1,500 is missed after three different attempts (section 6)
+buffer target of 1,500 is missed after five different attempts (section 6)
 and stands in ``signoff/pending`` with its best figure and cause.
 
 2. Runs
@@ -119,16 +123,16 @@ t8      1         94%       n/r           +1.654    +0.101    2,404         33,8
 t9      n/r       n/r       n/r           n/r       n/r       2,802 (ECO)   n/r     hold buffers up
 t10     0         97%       n/r           n/r       n/r       2,485         33,901  slew 130 ps; cells over
 t11     3         99%       n/r           n/r       n/r       2,286         33,817  cells over
-t12     n/r       n/r       n/r           n/r       n/r       2,087         33,613  cells over
-t13     n/r       n/r       n/r           n/r       n/r       2,118         33,645  slew 134 ps; cells over
+t12     1*        96%*      n/r           n/r       n/r       2,087         33,613  cells over
+t13     1*        96%*      n/r           n/r       n/r       2,118         33,645  slew 134 ps; cells over
 t14     n/r       n/r       n/r           n/r       n/r       2,548 (ECO)   33,994  hold buffers up
                                                                             (ECO)
-p1      n/r       n/r       n/r           +1.500    +0.150    2,218 (ECO)   33,493  at the ECO stage
-p2      n/r       n/r       n/r           +1.623    +0.150    2,195 (ECO)   33,711  at the ECO stage
-p3      n/r       n/r       n/r           +1.786    +0.150    2,138 (ECO)   33,536  at the ECO stage
-q1      n/r       n/r       n/r           +1.504    +0.150    1,985 (ECO)   33,273  at the ECO stage
-q2      n/r       n/r       n/r           +1.467    +0.150    1,870 (ECO)   33,432  at the ECO stage
-q3      n/r       n/r       n/r           +1.500    +0.150    1,916 (ECO)   33,207  at the ECO stage
+p1      2         93%       n/r           +1.500    +0.150    2,218 (ECO)   33,493  at the ECO stage
+p2      1         98%       n/r           +1.623    +0.150    2,195 (ECO)   33,711  at the ECO stage
+p3      3         97%       n/r           +1.786    +0.150    2,138 (ECO)   33,536  at the ECO stage
+q1      1         93%       n/r           +1.504    +0.150    1,985 (ECO)   33,273  at the ECO stage
+q2      1         95%       n/r           +1.467    +0.150    1,870 (ECO)   33,432  at the ECO stage
+q3      1         94%       n/r           +1.500    +0.150    1,916 (ECO)   33,207  at the ECO stage
 t15     1         94%       see s. 9      +1.498    +0.150    2,056         33,347  release layout;
                                                                                     slew 136.5 ps
 ======  ========  ========  ============  ========  ========  ============  ======  ==========================
@@ -138,7 +142,10 @@ commits after ``05b3561`` up to ``a6d3b35``, each in 5 to 7 minutes at 8
 threads; p1 to p3 and q1 to q3 ran side by side at 4 threads each, in
 folders of their own, up to the ECO stage (6_eco), so their hold buffers and
 cells lack the extracted round's few. "n/r" marks a figure that was not read
-before the folder was reused. The slew is the worst clock slew at a register
+before the folder was reused; t9's and t14's scripts were dropped, so their
+overflow cannot be read again. The figures marked * are from t13's settings
+rebuilt to the route stage at 4 threads in a folder of their own (t12 and t13
+differ only after routing). The slew is the worst clock slew at a register
 clock pin at the typical corner on the parasitics that sign-off extracted
 for the hold round, as the hold stage reports it (section 4). The setup and
 hold of t8 are the trim stage's, on global routes.
@@ -216,7 +223,10 @@ two weight SRAMs (1569.6, 1281.6 um), where the mixer meets the weight
 memories, while the placer's own routing estimate read 0.98 of its target
 there. A lower routing target for the placer (0.9) spread that region: the
 tightest area moved to (1526.4, 1108.8) um at 97%, the overflow fell to 3
-tracks on 2 edges, and the wire fell by another 1.3%.
+tracks on 2 edges, and the wire fell by another 1.3%. The release layout
+(t15), with the same placement settings and the split leaf cells, ends its
+final global route with 1 track of overflow on 1 edge and its tightest area
+at (1569.6, 1310.4) um at 94%.
 
 The pictures are drawn by ``make congestion-pictures``
 (``scripts/congestion_picture.tcl``), which routes each release's clock-tree
@@ -225,10 +235,10 @@ gcell (usage over capacity on Metal2 to Metal5, the adjustment's reserve
 counted as used) in the same 500 um window, x 1310 to 1810 um and y 1050 to
 1550 um, with the weight SRAMs at the top left and top right. Blue is 50%,
 green 70%, yellow 80%, orange 90% and dark red 100% or more. The rerun gives
-the route logs' tightest areas (103% for release 1.1, 97% for 1.2). In
-release 1.1, 628 of the window's 5,041 gcells are at 90% or more, along the
-SRAMs' lower edges and in the channel between them. In release 1.2, 124 are,
-mostly in narrow vertical stripes.
+the route logs' tightest areas (103% for release 1.1, 94% for 1.2, both at
+the tree stage). In release 1.1, 628 of the window's 5,041 gcells are at 90%
+or more, along the SRAMs' lower edges and in the channel between them. In
+release 1.2 (t15), 116 are, mostly in narrow vertical stripes.
 
 .. image:: congestion_r11.png
    :width: 400
@@ -423,18 +433,19 @@ Power by the power check's own groups, from the two runs' figures, in mW:
 =============  =======  =======  ======
 Group (mW)     1.1      1.2      Change
 =============  =======  =======  ======
-clock          13.000   10.900   -2.100
-sequential     30.765   30.035   -0.730
-combinational  8.865    7.886    -0.979
-macro          69.050   69.039   -0.012
+clock          13.000   11.946   -1.054
+sequential     30.765   30.104   -0.661
+combinational  8.865    7.775    -1.090
+macro          69.050   69.040   -0.010
 pad            3.735    3.736    +0.001
-internal       105.750  105.400  -0.350
-switching      19.532   16.063   -3.469
-leakage        0.134    0.133    -0.000
-total          125.416  121.596  -3.820
+internal       105.750  106.286  +0.536
+switching      19.532   16.180   -3.352
+leakage        0.134    0.133    -0.001
+total          125.416  122.600  -2.816
 =============  =======  =======  ======
 
-The clock group fell by 2.10 mW and switching power by 3.47 mW.
+The clock group fell by 1.05 mW and switching power by 3.35 mW, while
+internal power rose by 0.54 mW with the added leaf and hold cells.
 
 Power by cell class is ``scripts/wire_classes.py power`` on the final DEFs and
 the power checks' ``instances.tsv``, in mW:
@@ -472,15 +483,15 @@ workload's power, come from the two runs' slack and ir checks
 =====  ======  =========  =========  ========  ========
 Mode   Corner  Setup 1.1  Setup 1.2  Hold 1.1  Hold 1.2
 =====  ======  =========  =========  ========  ========
-func   slow    +1.462     +1.760     +0.087    +0.181  
-func   typ     +3.824     +3.654     +0.088    +0.156  
-func   fast    +4.115     +4.001     +0.074    +0.111  
-shift  slow    +4.151     +4.965     +0.317    +0.332  
-shift  typ     +6.366     +6.778     +0.176    +0.219  
-shift  fast    +7.659     +7.807     +0.078    +0.111  
-bist   slow    +1.462     +1.760     +0.087    +0.181  
-bist   typ     +3.824     +3.654     +0.088    +0.156  
-bist   fast    +4.115     +4.001     +0.074    +0.111  
+func   slow    +1.462     +1.498     +0.087    +0.138  
+func   typ     +3.824     +3.593     +0.088    +0.126  
+func   fast    +4.115     +3.970     +0.074    +0.103  
+shift  slow    +4.151     +4.626     +0.317    +0.358  
+shift  typ     +6.366     +6.569     +0.176    +0.229  
+shift  fast    +7.659     +7.706     +0.078    +0.106  
+bist   slow    +1.462     +1.498     +0.087    +0.138  
+bist   typ     +3.824     +3.593     +0.088    +0.126  
+bist   fast    +4.115     +3.970     +0.074    +0.103  
 =====  ======  =========  =========  ========  ========
 
 The static drop at the workload's power, per rail:
@@ -488,8 +499,8 @@ The static drop at the workload's power, per rail:
 ====  ======  ======
 Rail  1.1     1.2   
 ====  ======  ======
-VDD   0.996%  0.836%
-VSS   0.989%  0.961%
+VDD   0.996%  0.869%
+VSS   0.989%  0.968%
 ====  ======  ======
 
 Cells by class is ``scripts/cell_classes.py`` on the final DEFs:
@@ -548,26 +559,23 @@ t4 and which the common entry for ``u_core.u_apb.snapshot`` does not cover.
 9. Sign-off
 ===========
 
-``signoff run signoff/aubisque_r12.toml --record`` ran on the release layout
-(sources of ``81d74bc``) and gave **SIGNOFF FAIL**: 30 checks passed, and the
-clocks check failed on clock slew at the typical corner::
+9.1 The first layout, t7
+------------------------
+
+``signoff run signoff/aubisque_r12.toml --record`` ran on t7 (sources of
+``81d74bc``) and gave **SIGNOFF FAIL**: 30 checks passed, and the clocks check
+failed on clock slew at the typical corner::
 
     FAIL  clocks       24 of 27 items passed, 1564 s
             fail slew/func/typ_1p20V_25C: 158.51 ps (at most 150), u_core.g_model4.u_model4.a_bm_q[6]$_DFF_P_/CLK; 208 of 5906 pins over
-    PASS  goals        9 of 9 items passed, 0 s
-    figures: ... wire_length_um=2.517e+06 power_mw=121.6 ... setup_slack_ns=1.7605 hold_slack_ns=0.11133 ...
     SIGNOFF FAIL aubisque-r12 (not signed off): 30 passed; failed: clocks; not applicable: rebuilt, levels, record
 
-The four goals of release 1.2 passed. The figures went to ``runs/signoff.csv``.
-The slew miss comes from the leaf delay cells of section 4: a
-``sg13g2_dlygate4sd*_1`` or ``sg13g2_buf_1`` now drives the clock pins of up
-to eight pin registers on its own, where release 1.1 had a ``sg13g2_buf_4``
-there, and the worst pin is behind ``u_model4``'s leaf cells, which the trim
-stage made ``sg13g2_dlygate4sd3_1``. The flow's own clock slew target (0.15
-ns, ``cts_sink_slew``) is given to the tree builder only and is not checked
-on the cells that the branch stages add afterwards. A timing run on the recorded run's
-typical-corner parasitics (a probe script, not committed) gave the slew at
-each clock pin behind a leaf cell, by the cell's master:
+Its four goals passed (wire 2,516,991 um, 121.60 mW, hold +0.111 ns, setup
++1.761 ns). A ``sg13g2_dlygate4sd*_1`` or ``sg13g2_buf_1`` drove the clock pins
+of up to eight pin registers on its own, where release 1.1 had a
+``sg13g2_buf_4``, and the flow's clock slew target (``cts_sink_slew``) was
+given to the tree builder only. A timing run on that run's typical-corner
+parasitics gave the slew behind each kind of leaf cell:
 
 ========================  ======  ==========  ==============
 Leaf cell                 Pins    Worst (ps)  Over 150 ps
@@ -578,64 +586,97 @@ Leaf cell                 Pins    Worst (ps)  Over 150 ps
 ``sg13g2_buf_1``             522       156.7              40
 ========================  ======  ==========  ==============
 
-The 208 pins are those that sign-off counts, and every cell type misses on
-its most loaded leaves, so the cause is the cells' single output stage rather
-than one delay value. The fix, not yet made, is a leaf buffer behind each
-delay cell (or no more pins on one delay cell than it can drive within the
-slew), with the slew at every register clock pin checked in the tree and trim
-stages, and then a new layout, record and release. A first recorded run on the same layout was killed by
-the kernel's out-of-memory handler after its power check, while four other
-sign-off runs and the kit's extra DRC rules shared the machine (the clean
-build below); it left no verdict and was started again alone.
+Every cell type missed on its most loaded leaves, so the cause was the cells'
+single output stage. Runs t8 to t15 (section 2) fixed it, and the tree, trim
+and hold stages now report the slew at every register clock pin (section 4).
 
-The release run (``--release``) was not started, since the recorded run did
-not pass.
+9.2 The release layout, t15
+---------------------------
 
-``make r12-views`` built the 16 hand-off views of release 1.2 and read each
-back (24 read-backs, PASS). The simulation netlist ran ``+test=apb
-+seed=9`` of the patched bench to BENCH PASS in 8 s, and the LVS netlist
-matched sign-off's database connection for connection (189,684 instances and
-496,530 connections on both sides)::
+The first recorded run on t15 passed 30 checks and ended with an error in
+its faults check. The three sign-off runs of a ``make signoff`` beside it had
+brought the machine to 45 of its 47 GB, and the command that stopped them
+matched processes by their command line, which also stopped the inner
+sign-off run of this run's fault bench (exit 143). Its figures were those below. It was
+started again alone, and ``signoff run signoff/aubisque_r12.toml --record``
+gave SIGNOFF PASS, with the figures written to ``runs/signoff.csv`` (commit
+``073f278``)::
 
-    lvs_database     python     pass                   12 s  errors 0, warnings 0
-        189684 instances, 496530 connections in build/r12/views/aubisque_lvs.v
-        189684 instances, 496530 connections in build/signoff/aubisque-r12/decks/database.tsv
+    PASS  clocks       27 of 27 items passed, 867 s
+    PASS  power        5 of 5 items passed, 937 s
+    PASS  drc          3 of 3 items passed, 1620 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 754 s
+    figures: ... wire_length_um=2.5129e+06 power_mw=122.6 ... setup_slack_ns=1.4984 hold_slack_ns=0.10346 ...
+    SIGNOFF PASS aubisque-r12: 31 passed; not applicable: rebuilt, levels, record
+
+``signoff run signoff/aubisque_r12.toml --release`` then ran on the same
+layout and gave **SIGNOFF PASS**, the record compared::
+
+    PASS  clocks       27 of 27 items passed, 1034 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS aubisque-r12: 32 passed; not applicable: rebuilt, levels
+
+Its clocks check gives the worst clock slew at a register clock pin as
+135.86 ps at the typical corner (``u_core.u_fifo_in.a_bm_q[31]``), with 0 of
+5,906 pins over 150 ps, against 158.51 ps and 208 pins on t7.
+
+The kit's extra DRC rules ran once on the release GDS (``signoff run
+signoff/aubisque_extra.toml -D layout=r12/layout --only drc``): 863 rules and
+density, 0 markers, in 2,687 s.
+
+``make r12-views`` built the 16 hand-off views of the release layout and read
+each back (24 read-backs, PASS). The simulation netlist ran ``+test=apb
++seed=9`` of the patched bench to BENCH PASS in 10 s, and the LVS netlist
+matched the release run's database connection for connection::
+
+    lvs_database     python     pass                   10 s  errors 0, warnings 0
+        189892 instances, 497730 connections in build/r12/views/aubisque_lvs.v
+        189892 instances, 497730 connections in build/signoff/aubisque-r12/decks/database.tsv
         connections only in the view 0, only in the database 0
+
+``make r12-antenna-strict`` ran the strict antenna deck on the release GDS in
+2,051 s: 0 markers over a ratio of 220 and 0 between 200 and 220 (ANTENNA
+PASS).
 
 ``make r12-own-checks`` passed on the release layout: scan shift on the final
 netlist (5,794 scan flops and 9 lockup latches in 8 chains, 103 spare flops
 outside them), reset from X on the patched RTL and the final netlist (CONFIG
 reads 0x15), spares, decap, layers, the clock report at both corners, the
 keep-out on the routed DEF, the floorplan check and the layout targets, with
-the hold buffer target open. ``make r12-ci`` passed as part of ``make ci``
-(section 10).
-
-``make r12-antenna-strict`` ran the strict antenna deck on the release 1.2 GDS
-in 3,072 s: 0 markers over a ratio of 220 and 0 between 200 and 220 (ANTENNA
-PASS).
+the hold buffer target open.
 
 10. Not done or open
 ====================
 
-- The kit's extra DRC rules did not run on the release 1.2 GDS. The run was
-  started beside the other sign-off runs and stopped with them when the
-  machine ran out of memory, and there was no time left for an hour and a
-  half of it alone.
-- ``make signoff`` from a clean checkout of ``81d74bc`` with an emptied build
-  folder built the three layouts and GDS files in 33 minutes (20:06 to 20:39)
-  and gave the final DEFs above. Its three sign-off runs, side by side with
-  the recorded run and the extra DRC rules on the same machine, were killed by
-  the out-of-memory handler (two of them) and then stopped, so the target has
-  not yet run to its end and its whole wall time is not measured.
-- ``make ci`` on a clean clone with an empty ``HOME`` passed in 23 minutes 7
-  seconds, but beside the recorded sign-off run rather than on an idle
-  machine, so the 20-minute aim is not shown.
-- Release 1.2 is not signed off: the recorded run failed on clock slew at
-  register clock pins behind the leaf delay cells (section 9), and the release
-  run was not made.
+Done: ``.ci/run`` (``make ci``) on a clean clone of ``9a53b22`` with an empty
+``HOME`` passed in 750 s on an otherwise idle machine, within the 20-minute
+aim. Open or not done:
+
+
+- ``make signoff`` ran from a clean clone of ``073f278`` with an emptied
+  build folder and an empty ``HOME`` from 05:54 to 06:59 (65 minutes 20
+  seconds) and failed. It built the three layouts and GDS files in 13
+  minutes, with final DEFs ``a1f82fad`` (1.0), ``222ec1d9`` (1.1) and
+  ``0b126576`` (1.2), and the own checks of all three layouts passed.
+  Release 1.0's sign-off gave SIGNOFF PASS (30 checks) and release 1.2's
+  SIGNOFF PASS (31 checks), the lock check not applicable in a clone with no
+  lock beside it. Release 1.1's sign-off was stopped by the kernel's
+  out-of-memory handler during the three runs' DRC steps, with 46 of the
+  machine's 47 GB in use. Run again alone on the same build, it gave
+  SIGNOFF PASS (31 checks) in 34 minutes, partly beside the end of the
+  other two. The target now runs release 1.1's sign-off after release
+  1.0's, beside release 1.2's (commit ``9a53b22``). In that form it has not
+  run end to end, so its wall time is not measured; by the runs above it is
+  about the layouts' 13 minutes plus the 1.0 and 1.1 sign-offs one after the
+  other.
 - The hold buffer target is missed (section 6).
+- The trim stage measures the lead differently from the clock report, which
+  judges the window, and reads up to 0.05 ns less; the highest final lead is
+  0.997 ns (section 4, design review G4).
+- The design review of the changed clock text ran after the split leaves had
+  been built, not before (design review, section 4).
 - A clamp taken between the release of ``presetn`` and the first snapshot is
   placed by no case, and stays so with the testbench locked.
-- The trim stage changes leads in steps of the delay cells it has; it left
-  the ``u_fifo_in`` ``clk_core`` branch at 0.81 ns against its aim of 0.9 ns
-  (in the window).
+- The overflow of t9 and t14 was not read and cannot be read again, since
+  their scripts were dropped (section 2).

@@ -38,7 +38,21 @@ release_1p2 t3              routed      uncommitted   n/r        n/r        n/r 
 release_1p2 t4              routed      uncommitted   +1.761     0.000      -0.042     3         n/r    n/r         32,919
 release_1p2 t5              routed      uncommitted   n/r        n/r        n/r        2         n/r    n/r         36,044
 release_1p2 t6              routed      uncommitted   n/r        n/r        n/r        3         n/r    n/r         n/r
-release_1p2 record          GDS         81d74bc       +1.761     0.000      +0.111     3         0      633,458     32,922
+release_1p2 t7 record       GDS         81d74bc       +1.761     0.000      +0.111     3         0      633,458     32,922
+release_1p2 t8              routed      uncommitted   n/r        n/r        n/r        1         n/r    n/r         33,867
+release_1p2 t9              routed      uncommitted   n/r        n/r        n/r        n/r       n/r    n/r         n/r
+release_1p2 t10             routed      uncommitted   n/r        n/r        n/r        0         n/r    n/r         33,901
+release_1p2 t11             routed      uncommitted   n/r        n/r        n/r        3         n/r    n/r         33,817
+release_1p2 t12             routed      uncommitted   n/r        n/r        n/r        1         n/r    n/r         33,613
+release_1p2 t13             routed      uncommitted   n/r        n/r        n/r        1         n/r    n/r         33,645
+release_1p2 t14             routed      uncommitted   n/r        n/r        n/r        n/r       n/r    n/r         33,994
+release_1p2 p1              routed      uncommitted   n/r        n/r        n/r        2         n/r    n/r         33,493
+release_1p2 p2              routed      uncommitted   n/r        n/r        n/r        1         n/r    n/r         33,711
+release_1p2 p3              routed      uncommitted   n/r        n/r        n/r        3         n/r    n/r         33,536
+release_1p2 q1              routed      uncommitted   n/r        n/r        n/r        1         n/r    n/r         33,273
+release_1p2 q2              routed      uncommitted   n/r        n/r        n/r        1         n/r    n/r         33,432
+release_1p2 q3              routed      uncommitted   n/r        n/r        n/r        1         n/r    n/r         33,207
+release_1p2 t15 record      GDS         a6d3b35       +1.498     0.000      +0.103     1         0      636,366     33,347
 ==========================  ==========  ============  =========  =========  =========  ========  =====  ==========  =========
 
 Records:
@@ -65,10 +79,13 @@ Records:
 - ``views.rst``: the hand-off views and their read-back.
 - ``signoff_release.rst``: the recorded and the release sign-off of release
   1.0.
-- ``release_1p2.rst``: release 1.2 laid out again, its trials t1 to t7 (t2
-  stopped in its trim stage after routing), targets and sign-off; t4's slack
-  is from a sign-off run of the timing checks alone, and t7 is the release
-  layout of the record row.
+- ``release_1p2.rst``: release 1.2 laid out again, its trials t1 to t15 (t2
+  stopped in its trim stage after routing) and the probes p1 to p3 and q1 to
+  q3, targets and sign-off; t4's slack is from a sign-off run of the timing
+  checks alone, t7 failed its recorded sign-off on clock slew, and t15 is
+  the release layout. The instances of t9, t14 and the probes are counted at
+  the ECO stage, before the extracted hold round, and the overflow of t12
+  and t13 is from t13's settings rebuilt to the route stage.
 - ``release_1p1.rst``: the release 1.1 change on the routed release 1.0
   layout (its overflow is the 283 tracks of 1.0, to which the change's
   incremental route added none, given as +0).
