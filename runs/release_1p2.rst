@@ -651,25 +651,41 @@ the hold buffer target open.
 
 Done: ``.ci/run`` (``make ci``) on a clean clone of ``9a53b22`` with an empty
 ``HOME`` passed in 750 s on an otherwise idle machine, within the 20-minute
-aim. Open or not done:
+aim.
 
+Done: ``make signoff`` ran from a clean clone of ``70ce273`` with an emptied
+build folder and an empty ``HOME``, alone on the machine (15 cores, 47 GB),
+and passed (exit 0) in 67 minutes 58 seconds of wall time::
 
-- ``make signoff`` ran from a clean clone of ``073f278`` with an emptied
-  build folder and an empty ``HOME`` from 05:54 to 06:59 (65 minutes 20
-  seconds) and failed. It built the three layouts and GDS files in 13
-  minutes, with final DEFs ``a1f82fad`` (1.0), ``222ec1d9`` (1.1) and
-  ``0b126576`` (1.2), and the own checks of all three layouts passed.
-  Release 1.0's sign-off gave SIGNOFF PASS (30 checks) and release 1.2's
-  SIGNOFF PASS (31 checks), the lock check not applicable in a clone with no
-  lock beside it. Release 1.1's sign-off was stopped by the kernel's
-  out-of-memory handler during the three runs' DRC steps, with 46 of the
-  machine's 47 GB in use. Run again alone on the same build, it gave
-  SIGNOFF PASS (31 checks) in 34 minutes, partly beside the end of the
-  other two. The target now runs release 1.1's sign-off after release
-  1.0's, beside release 1.2's (commit ``9a53b22``). In that form it has not
-  run end to end, so its wall time is not measured; by the runs above it is
-  about the layouts' 13 minutes plus the 1.0 and 1.1 sign-offs one after the
-  other.
+    signoff: started 07:54:47
+    signoff: layouts done 08:06:00
+    SIGNOFF PASS aubisque: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS aubisque-eco: 31 passed; not applicable: lock, rebuilt, levels
+    SIGNOFF PASS aubisque-r12: 31 passed; not applicable: lock, rebuilt, levels
+    signoff: finished 09:02:45
+    real    67m58.393s
+
+The three layouts and GDS files took 11 minutes, with final DEFs
+``a1f82fad`` (1.0), ``222ec1d9`` (1.1) and ``0b126576`` (1.2). Release 1.0's
+sign-off ended at 08:33 (27 minutes), release 1.2's beside it at 08:41 (35
+minutes), and release 1.1's, started after 1.0's, at 09:02 (29 minutes). The
+own checks of the three layouts passed (on 1.2 with the hold buffer target
+open, as pending). Used memory read 19 to 20 GB at two samples during the
+runs; the peak was not logged. The lock check is not applicable in a clone
+with no lock beside it. Each run's record check passed (16 of 16 items),
+comparing its figures with those recorded in ``runs/signoff.csv``; release
+1.2's read wire 2.5129e6 um, 122.6 mW, setup +1.4984 ns and hold
++0.10346 ns, as recorded.
+
+An earlier form of the target, with the three sign-offs side by side (clone
+of ``073f278``), built the same DEFs and passed 1.0 and 1.2, but the kernel's
+out-of-memory handler stopped the 1.1 sign-off during the three runs' DRC
+steps at 46 of 47 GB, after 65 minutes 20 seconds; that sign-off passed alone
+on the same build (31 checks). This is why 1.1 now runs after 1.0 (commit
+``9a53b22``).
+
+Open or not done:
+
 - The hold buffer target is missed (section 6).
 - The trim stage measures the lead differently from the clock report, which
   judges the window, and reads up to 0.05 ns less; the highest final lead is
