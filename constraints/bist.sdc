@@ -2,7 +2,11 @@
 # bist.sdc : memory BIST mode constraints
 # ============================================================================
 
+# A faster grade sets CORE_PERIOD
 set core_period 9.708
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
 set if_period   20.0
 set apb_period  40.0
 set common      [file join [file dirname [info script]] common]
@@ -18,6 +22,9 @@ source $common/board.sdc
 source $common/host.sdc
 source $common/host_data.sdc
 source $common/apb.sdc
+
+# Bound of the status pins, asynchronous inputs and crossings
+set delay_bound $core_period
 source $common/status.sdc
 source $common/async.sdc
 source $common/crossings.sdc

@@ -40,11 +40,18 @@ foreach clock {clk_core clk_if pclk} {
 set idle_inputs  [get_ports {in_sor in_eob in_valid out_ready paddr[*] psel penable pwrite pwdata[*]}]
 set idle_outputs [get_ports {in_ready out_last out_valid prdata[*] pready pslverr}]
 
+# Bounds follow the functional core period rather than the tester's 50 ns,
+# so a faster grade's CORE_PERIOD tightens them here too.
+set delay_bound 9.708
+if {[info exists ::env(CORE_PERIOD)]} {
+    set delay_bound $::env(CORE_PERIOD)
+}
+
 # The host and APB pins are idle while the chains shift, and the
 # specification gives them no budget in this mode. Their paths are bounded
 # to one core period, without hold.
-set_max_delay 9.708 -ignore_clock_latency -from $idle_inputs
-set_max_delay 9.708 -ignore_clock_latency -to   $idle_outputs
+set_max_delay $delay_bound -ignore_clock_latency -from $idle_inputs
+set_max_delay $delay_bound -ignore_clock_latency -to   $idle_outputs
 set_false_path -hold -from $idle_inputs
 
 source $common/status.sdc
@@ -72,5 +79,5 @@ foreach clock $clocks {
 
 # mbist_en is static here and changes only while every reset is asserted.
 # Its paths are bounded to one core period, without hold.
-set_max_delay 9.708 -ignore_clock_latency -from [get_ports mbist_en]
+set_max_delay $delay_bound -ignore_clock_latency -from [get_ports mbist_en]
 set_false_path -hold -from [get_ports mbist_en]
