@@ -108,8 +108,12 @@ set spef_hold_margin  0.13
 # ---- release settings --------------------------------------------------------
 
 # The values above are release 1.0's. A later release's layout reads its own
-# file after them, named by LAYOUT_SETTINGS, so that no change made for it
-# reaches the release 1.0 layout.
-if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
-  source $::env(LAYOUT_SETTINGS)
+# files after them, named in order by LAYOUT_SETTINGS, so that no change made
+# for it reaches the release 1.0 layout. A grade lists its release's file
+# first and its own after it.
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  foreach settings_file $::env(LAYOUT_SETTINGS) {
+    source $settings_file
+  }
+  unset -nocomplain settings_file
 }

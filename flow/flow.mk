@@ -14,9 +14,10 @@ PROCMON_DIR    ?= build/procmon
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PLACED_NETLIST ?= $(LAYOUT_DIR)/aubisque_placed.v
-# A later release's settings file, read after flow/config.tcl (empty for
-# release 1.0), and the stage whose routed database the repair rounds start
-# from: 5_trim where the SRAM clock leads are set again after routing
+# A later release's settings files, read in order after flow/config.tcl
+# (none for release 1.0), and the stage whose routed database the repair
+# rounds start from: 5_trim where the SRAM clock leads are set again after
+# routing
 LAYOUT_SETTINGS ?=
 ROUTED_STAGE   ?= 5_route
 # The stage that the final one starts from: 7_hold where a round of hold
@@ -31,7 +32,7 @@ PROCMON_VIEWS  := $(PROCMON_DIR)/aubisque_procmon.lef \
 
 LAYOUT_ENV      = NETLIST=$(LAYOUT_NETLIST) SDC_FUNC=$(LAYOUT_SDC) PADS_CSV=$(LAYOUT_PADS) \
                   PROCMON_DIR=$(PROCMON_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
-                  LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
+                  LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) LAYOUT_SETTINGS="$(LAYOUT_SETTINGS)" \
                   ROUTED_DB=$(LAYOUT_DIR)/$(ROUTED_STAGE).odb FINISH_DB=$(LAYOUT_DIR)/$(FINISH_STAGE).odb \
                   HOLD_PARASITICS=$(LAYOUT_DIR)/6_eco_parasitics/parasitics
 FLOW_COMMON     = flow/config.tcl flow/setup.tcl $(LAYOUT_SETTINGS)

@@ -25,7 +25,7 @@ define congestion_picture
 @for file in $(2)/4_cts.odb $(2)/4_cts.def; do \
   test -s $$file || { echo "congestion-pictures: $$file is missing"; exit 1; }; done
 rm -f $(PICTURES_DIR)/$(1).png $(PICTURES_DIR)/$(1).grid
-$(PICTURE_ENV) LAYOUT_SETTINGS=$(3) DB=$(2)/4_cts.odb GRID=$(PICTURES_DIR)/$(1).grid \
+$(PICTURE_ENV) LAYOUT_SETTINGS="$(3)" DB=$(2)/4_cts.odb GRID=$(PICTURES_DIR)/$(1).grid \
     $(PNR) -exit $(PICTURE_SCRIPT) > $(PICTURES_DIR)/$(1)_route.log 2>&1 \
     || { tail -20 $(PICTURES_DIR)/$(1)_route.log; exit 1; }
 grep -h 'GRT-9010\|GRT-9011' $(PICTURES_DIR)/$(1)_route.log
