@@ -8,8 +8,13 @@ TARGETS_DIR     ?= build/r12/layout
 TARGETS_ECO_DIR ?= build/eco/layout
 TARGETS_OUT     ?= build/layout_targets
 
-LAYOUT_TARGETS   = python3 scripts/layout_targets.py --overflow-max 10 --fill-max 100 --hold-max 1500 \
-                   --cells-max 33500 --chain-count 8 --chain-spread-max 0.10 --outside-max 0 \
+# Hold buffers and standard cells, no fill or decap, of release 1.2; the
+# grade sets its own
+TARGETS_HOLD_MAX  ?= 1500
+TARGETS_CELLS_MAX ?= 33500
+
+LAYOUT_TARGETS   = python3 scripts/layout_targets.py --overflow-max 10 --fill-max 100 --hold-max $(TARGETS_HOLD_MAX) \
+                   --cells-max $(TARGETS_CELLS_MAX) --chain-count 8 --chain-spread-max 0.10 --outside-max 0 \
                    --used-clusters-max 0 --spare-reach 150
 
 # $(1) layout folder, $(2) route log

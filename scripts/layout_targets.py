@@ -39,14 +39,17 @@ class Unreadable(Exception):
     pass
 
 
-# Targets with a row of their own in the pending list, by target name
+# Targets with a row of their own in the pending list, by target name, and
+# the misses printed open under such a row
 pending = {}
+opened = []
 
 
 def report(name, passed, text):
     if not passed and name in pending:
         print(f"OPEN  {name}: {text}; pending: {pending.pop(name)}")
         results[name] = True
+        opened.append(name)
         return
     results[name] = passed
     print(f"{'ok   ' if passed else 'FAIL '} {name}: {text}")
@@ -368,7 +371,7 @@ def arguments():
     parser.add_argument("--sram", default=f"{pdk_root}/ihp-sg13g2/libs.ref/sg13g2_sram")
     parser.add_argument("--procmon", default="build/procmon")
     parser.add_argument("--pending", help="pending list whose layout-targets rows leave a miss open")
-    parser.add_argument("--release", help="release name of the pending rows")
+    parser.add_argument("--release", choices=("r12", "r13"), help="release name of the pending rows")
 
     limits = parser.add_argument_group("limits")
     limits.add_argument("--overflow-max", type=int, default=10, help="tracks")
@@ -398,7 +401,12 @@ def main():
     for name in pending:
         report(f"pending row {name}", False, "the target is met or unknown, so its row must be removed")
     failed = list(results.values()).count(False)
-    print(f"layout_targets: {failed} failed" if failed else "layout_targets: all passed")
+    if failed:
+        print(f"layout_targets: {failed} failed")
+    elif opened:
+        print(f"layout_targets: passed, {len(opened)} open")
+    else:
+        print("layout_targets: all passed")
     return 1 if failed else 0
 
 
