@@ -1,5 +1,5 @@
 # ============================================================================
-# aubisque.common.toml : views, modes, corners and checks of both releases
+# aubisque.common.toml : views, corners and checks of every release
 # ============================================================================
 
 # ---- views: the kit's cells with its pads and bond pads ----------------------
@@ -9,20 +9,6 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
-
-# ---- modes ------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/bist.sdc"]
 
 # ---- corners: pads and placeholder views ------------------------------------
 

@@ -2,7 +2,7 @@
 # aubisque.toml : sign-off configuration of the Aubisque chip
 # ============================================================================
 
-include  = ["signoff/aubisque.limits.toml", "signoff/aubisque.common.toml"]
+include  = ["signoff/aubisque.limits.toml", "signoff/aubisque.common.toml", "signoff/aubisque.modes.toml"]
 design   = "design.json"
 patience = 4
 

@@ -2,7 +2,7 @@
 # aubisque_eco.toml : sign-off of release 1.1, the metal-only change
 # ============================================================================
 
-include  = ["signoff/aubisque.limits.toml", "signoff/aubisque.common.toml"]
+include  = ["signoff/aubisque.limits.toml", "signoff/aubisque.common.toml", "signoff/aubisque.modes.toml"]
 name     = "aubisque-eco"
 design   = "build/eco/design.json"
 patience = 4

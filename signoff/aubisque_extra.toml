@@ -3,10 +3,11 @@
 # ============================================================================
 
 name     = "aubisque"
-include  = "signoff/aubisque.limits.toml"
+include  = ["signoff/aubisque.limits.toml", "signoff/aubisque.modes.toml"]
 design   = "design.json"
 patience = 4
 
+# Another layout is named with -D layout=, such as r12/layout or r13/layout
 [vars]
 layout = "layout"
 stage  = "final"

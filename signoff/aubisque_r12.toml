@@ -2,7 +2,7 @@
 # aubisque_r12.toml : sign-off of release 1.2, laid out again
 # ============================================================================
 
-include  = ["signoff/aubisque.limits.toml", "signoff/aubisque.common.toml"]
+include  = ["signoff/aubisque.limits.toml", "signoff/aubisque.common.toml", "signoff/aubisque.modes.toml"]
 name     = "aubisque-r12"
 design   = "build/eco/design.json"
 patience = 4
