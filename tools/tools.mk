@@ -34,10 +34,12 @@ build/synth/models%/aubisque.v: $(SYNTH_INPUTS)
 
 # ---- equivalence ------------------------------------------------------------
 
-EQUIV_SYNTH_VERDICT  = build/eqcheck/synth/verdict.txt
-EQUIV_PLACED_VERDICT = build/eqcheck/placed/verdict.txt
-EQUIV_FAULT_VERDICT  = build/eqcheck/fault/verdict.txt
-EQUIV_R12_VERDICT    = build/eqcheck/r12_placed/verdict.txt
+EQUIV_SYNTH_VERDICT      = build/eqcheck/synth/verdict.txt
+EQUIV_PLACED_VERDICT     = build/eqcheck/placed/verdict.txt
+EQUIV_FAULT_VERDICT      = build/eqcheck/fault/verdict.txt
+EQUIV_R12_VERDICT        = build/eqcheck/r12_placed/verdict.txt
+EQUIV_R13_SYNTH_VERDICT  = build/eqcheck/r13_synth/verdict.txt
+EQUIV_R13_PLACED_VERDICT = build/eqcheck/r13_placed/verdict.txt
 
 # eqcheck refuses paths through the build link, so it runs in the real folder
 EQUIV_DIR     := $(shell readlink -f build)/eqcheck
@@ -84,14 +86,22 @@ build/eqcheck/synth/verdict.txt: $(SYNTH_NETLIST) tools/eqcheck.yaml
 build/eqcheck/placed/verdict.txt: $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml
 	$(call prove,placed,$(PLACED_NETLIST),{scan_en: 0$(comma) test_mode: 0})
 
-# The proved job again, with one NAND of the netlist turned into a NOR; the
-# check must refuse it
 # Release 1.2's placed netlist against the patched sources and their
 # synthesis. The release makes are included after this file, so the
 # prerequisites name their paths.
 $(EQUIV_R12_VERDICT): build/r12/layout/aubisque_placed.v build/eco/synth/aubisque.v tools/eqcheck.yaml
 	$(call prove,r12_placed,$(R12_LAYOUT_DIR)/aubisque_placed.v,{scan_en: 0$(comma) test_mode: 0},$(ECO_DIR)/synth,$(ECO_RTL_FILES))
 
+# The 120 MHz grade's synthesis and its placed netlist against the patched
+# sources, each guided by the grade's own synthesis stages
+$(EQUIV_R13_SYNTH_VERDICT): build/r13/synth/aubisque.v tools/eqcheck.yaml
+	$(call prove,r13_synth,$(R13_SYNTH),{},$(R13_DIR)/synth,$(ECO_RTL_FILES))
+
+$(EQUIV_R13_PLACED_VERDICT): build/r13/layout/aubisque_placed.v build/r13/synth/aubisque.v tools/eqcheck.yaml
+	$(call prove,r13_placed,$(R13_LAYOUT_DIR)/aubisque_placed.v,{scan_en: 0$(comma) test_mode: 0},$(R13_DIR)/synth,$(ECO_RTL_FILES))
+
+# The proved job again, with one NAND of the netlist turned into a NOR; the
+# check must refuse it
 build/eqcheck/fault/verdict.txt: build/eqcheck/synth/verdict.txt
 	rm -rf $(EQUIV_DIR)/fault
 	cp -r $(EQUIV_DIR)/synth $(EQUIV_DIR)/fault
