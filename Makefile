@@ -44,6 +44,7 @@ include scripts/testability.mk
 include flow/views.mk
 include eco/eco.mk
 include flow/r12.mk
+include flow/r13.mk
 include scripts/layout_targets.mk
 include scripts/pictures.mk
 
@@ -111,15 +112,16 @@ early: $(EARLY_INPUT)
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The three releases from the sources: the release 1.0 layout and GDS, the
-# release 1.1 change on it and release 1.2 laid out again, then the
-# sign-offs, each in its own folder, with the checks that sign-off does not
-# make beside them. Release 1.2's sign-off runs beside releases 1.0's and
-# 1.1's, which run one after the other: with all three side by side the
-# machine's 47 GB ran out during their DRC steps and the kernel stopped the
-# release 1.1 run. Release 1.1's timing check through its new cells reads
-# its sign-off's parasitics, so it runs last. Every step runs whatever the
-# others find, and the target fails if any failed.
+# The three releases and the 120 MHz grade from the sources: the release
+# 1.0 layout and GDS, the release 1.1 change on it, release 1.2 laid out
+# again and the grade laid out by its flow, then the sign-offs, each in its
+# own folder, with the checks that sign-off does not make beside them. The
+# sign-offs run in two chains, releases 1.0 then 1.1 beside 1.2 then the
+# grade: with three side by side the machine's 47 GB ran out during their
+# DRC steps and the kernel stopped the release 1.1 run. Release 1.1's
+# timing check through its new cells reads its sign-off's parasitics, so it
+# runs last. Every step runs whatever the others find, and the target fails
+# if any failed.
 SIGNOFF_LOGS = build/signoff/logs
 
 signoff:
@@ -127,24 +129,28 @@ signoff:
 	$(MAKE) layout gds
 	$(MAKE) eco-sources eco-synth eco-layout eco-gds
 	$(MAKE) r12-gds
+	$(MAKE) r13-synth r13-gds
 	@echo "signoff: layouts done $$(date -u +%H:%M:%S)"
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	( $(SIGNOFF) > $(SIGNOFF_LOGS)/aubisque.log 2>&1; first=$$?; \
 	  $(SIGNOFF_ECO) > $(SIGNOFF_LOGS)/aubisque-eco.log 2>&1 && exit $$first ) & older=$$!; \
-	signoff run $(R12_SIGNOFF) > $(SIGNOFF_LOGS)/aubisque-r12.log 2>&1 & r12=$$!; \
+	( signoff run $(R12_SIGNOFF) > $(SIGNOFF_LOGS)/aubisque-r12.log 2>&1; first=$$?; \
+	  signoff run $(R13_SIGNOFF) > $(SIGNOFF_LOGS)/aubisque120.log 2>&1 && exit $$first ) & newer=$$!; \
 	$(MAKE) own-checks check-floorplan || status=1; \
 	$(MAKE) r12-own-checks || status=1; \
-	wait $$older || status=1; wait $$r12 || status=1; \
+	$(MAKE) r13-own-checks || status=1; \
+	wait $$older || status=1; wait $$newer || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
-	for log in aubisque aubisque-eco aubisque-r12; do \
+	for log in aubisque aubisque-eco aubisque-r12 aubisque120; do \
 	    grep -E '^(FAIL|ERROR)  ' $(SIGNOFF_LOGS)/$$log.log; tail -n 1 $(SIGNOFF_LOGS)/$$log.log; \
 	done; \
 	echo "signoff: finished $$(date -u +%H:%M:%S)"; \
 	exit $$status
 
 # The function sign-off of release 1.0's sources, and of release 1.1's, which
-# release 1.2 shares; the release 1.1 cases; release 1.2 through placement
-ci: model lint signoff-function eco-cases signoff-function-eco r12-ci
+# releases 1.2 and 1.3 share; the release 1.1 cases; release 1.2 through
+# placement; the 120 MHz grade through placement and its bench at 8.333 ns
+ci: model lint signoff-function eco-cases signoff-function-eco r12-ci r13-ci signoff-function-r13
 
 # ---- housekeeping -----------------------------------------------------------
 
