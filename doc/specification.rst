@@ -863,3 +863,417 @@ The two flops of the release 1.1 change are ordinary scan flops of the chains
 (section 13.1, section 18.3), and the spare clusters are planned as in release
 1.0, with every cell unused, so that release 1.2 is the base for later
 metal-only changes.
+
+20. Release 1.3
+===============
+
+Release 1.3 is a second grade of the chip for sequencers that stream more than
+17 M qualities/s. Its core clock runs at 120 MHz (8.333 ns at the slow corner,
+1.08 V and 125 C), which codes 20.0 M qualities/s at one decision per cycle.
+The interface and APB clocks, the port budgets, the modes, scan shift at 20
+MHz, the die, pads, bond pads and pinout are those of release 1.2, so package,
+board and host software stay as they are. The logic is release 1.1's and
+``CONFIG`` reads 0x15. Synthesis runs again at the grade's clock, and the
+layout of section 19 is built again with the grade's settings read after
+release 1.2's (section 20.10).
+
+The budgets below are derived from the sign-off of release 1.2 at 9.708 ns.
+For a path launched and captured on ``clk_core``, and for every bound that
+follows the core period, the slack at 8.333 ns is the slack at 9.708 ns less
+1.375 ns. A timing run of the release 1.2 layout with the grade's constraints,
+on the parasitics that its sign-off extracted at the slow corner, gives
+exactly these figures (worst setup +0.123 ns against +1.498 ns). For the
+grade's own layout they are the starting point. A figure marked (est.) is an
+estimate, either scaled from release 1.2 or resting on typical-corner data
+alone.
+
+20.1 Clocks and rate
+--------------------
+
+The table gives the clocks of the grade.
+
+=============  ===========  ================================================
+Clock          Period       Modes
+=============  ===========  ================================================
+``clk_core``   8.333 ns     ``func`` and ``bist``
+``clk_if``     20 ns        ``func`` and ``bist``
+``pclk``       40 ns        ``func`` and ``bist``
+all three      50 ns        ``shift``
+=============  ===========  ================================================
+
+Every clock keeps 0.3 ns of setup and 0.05 ns of hold uncertainty and the 5%
+derates. The crossings, the asynchronous inputs (reset pads and the
+process-monitor output), ``mbist_done`` and ``mbist_fail``, and in shift the
+idle ports and ``mbist_en`` are bounded at 8.333 ns. Every other limit is
+release 1.2's, except the workload throughput, which must be at least 19.8
+qualities/us on the bench at 8.333 ns.
+
+A block of ``N`` qualities takes about ``6 N + 530`` cycles (section 12). The
+table gives the rate over whole blocks at both periods, computed from that
+count.
+
+=================  ==========================  ==========================
+Block size         9.708 ns (M qualities/s)    8.333 ns (M qualities/s)
+=================  ==========================  ==========================
+1,500              16.21                       18.89
+5,000              16.87                       19.65
+10,000             17.02                       19.83
+15,000             17.07                       19.88
+unbounded          17.17                       20.00
+=================  ==========================  ==========================
+
+The rate of 19.8 M qualities/s holds for blocks of 8,711 qualities or more,
+since ``N >= 530 r T / (1 - 6 r T)`` with ``r`` = 19.8 per us and ``T`` =
+8.333 ns. The workload (two blocks of 15,000 qualities) gave 17.115
+qualities/us at 9.708 ns in release 1.2's sign-off. Its cycle count does not
+depend on the period, because neither port limits it (section 20.7), so at
+8.333 ns it gives 17.115 x 9.708 / 8.333 = 19.94 qualities/us (est.), 0.14
+above the limit.
+
+20.2 Timing at 8.333 ns
+-----------------------
+
+The table gives the worst setup slack of each mode at the slow corner, from
+the sign-off's timing reports of release 1.2 and at 8.333 ns. The typical and
+fast corners keep more than 2.2 ns in every mode.
+
+=====  ==========  ==========  ====================================================
+Mode   9.708 ns    8.333 ns    Worst endpoint at 8.333 ns
+=====  ==========  ==========  ====================================================
+func   +1.498      +0.123      ``u_mixer.dot[24]``, stage 3 product sum
+bist   +1.498      +0.123      the same path, which the ``bist`` mode also times
+shift  +2.700      +1.816      ``prdata[6]``, an idle port bounded at the core
+                               period (+3.191 ns at 9.708 ns)
+=====  ==========  ==========  ====================================================
+
+Hold does not depend on the period, and the crossings carry no hold check, so
+the worst hold stays at +0.103 ns (fast corner, SRAM pins).
+
+At 8.333 ns six endpoints lie under the target of +0.200 ns: four ``dot`` bits
+of stage 3 and two ``write_pin`` bits of stage 5. Another 113 lie under +0.500
+ns, which makes 119. By unit they are 48 in ``u_bank``, 41 in the weight
+wrappers (21 in ``u_weight0``, 20 in ``u_weight1``), 20 in ``u_coder``, 7 in
+``u_mixer`` and 3 in model wrappers (one in ``u_model0``, two in
+``u_model4``).
+
+The table gives the worst setup slack into each stage boundary of the pipeline
+of section 10, in ``func`` at the slow corner.
+
+====  ===============================================  ==========  ==========
+Edge  Registers loaded                                  9.708 ns    8.333 ns
+====  ===============================================  ==========  ==========
+1     read capture registers at the SRAM pins           +1.870      +0.495
+2     ``stretch_select``, ``weight_select``,            +2.601      +1.226
+      ``counter_select``
+3     ``dot``, ``word_updated``                         +1.498      +0.123
+4     ``p8``, ``p_mix``                                 +1.885      +0.510
+5     weight pin registers, ``write_pin``               +1.559      +0.184
+0, 6  SRAM input pins, from their pin registers         +6.285      +4.910
+====  ===============================================  ==========  ==========
+
+20.3 Mixer stages 3 and 5
+-------------------------
+
+The stage 3 product sum, ``stretch_select[2][1]`` into ``dot[24]``, has +1.498
+ns in release 1.2 and +0.123 ns at 8.333 ns, 77 ps short of the target. The
+stage 5 update, ``p_mix[1]`` into ``write_pin[26]``, has +1.559 ns and +0.184
+ns, 16 ps short. The weight pin register ``u_weight1.a_din_q[0]`` on the same
+cone ends at +0.207 ns, 7 ps above.
+
+Both paths are set by their gates. They pass 40 and 41 gates, and the wires'
+own delay is 0.04 ns of about 7.5 ns from the clock pin, with loads of 2 to 50
+fF. The mixer already sits in the band between the weight and model SRAMs
+(section 16.2), and placing its stage 3 and stage 5 logic closer would buy
+little. The time must come first from synthesis at the grade's clock and from
+sizing by a repair that aims at the grade's target.
+
+Where that leaves a shortfall, the clock of one register group is moved by the
+slack that its neighbouring stage can give, and stage 4 gives in both cases.
+The ``dot`` group may be clocked later, since ``dot`` into ``p8`` has +0.510
+ns, and the ``p_mix`` and ``stretch_update`` groups earlier, since ``dot``
+into ``p_mix`` has +0.723 ns. For example, ``dot`` 0.15 ns later and ``p_mix``
+with ``stretch_update`` 0.10 ns earlier give the slacks in the table.
+
+=========================================  ==========  ================
+Boundary                                   8.333 ns    With the skews
+=========================================  ==========  ================
+stage 3, ``stretch_select`` into ``dot``   +0.123      +0.273
+stage 4, ``dot`` into ``p8``               +0.510      +0.360
+stage 4, ``dot`` into ``p_mix``            +0.723      +0.473
+stage 5, ``p_mix`` into ``write_pin``      +0.184      +0.284
+=========================================  ==========  ================
+
+The hold of the registers that a skew moves is repaired like any other
+endpoint (section 19.3). Stage 2 (+1.226 ns) could also give to stage 3, but
+each ``stretch_select`` register loads a ``stretch_sum`` register directly,
+and the hold of that copy would take the whole skew.
+
+20.4 Coder range update
+-----------------------
+
+The coder multiplies the 12-bit range by the 8-bit probability and
+renormalizes in one cycle (section 8.1). Its worst path, ``range[4]`` into
+``count[3]``, has +1.602 ns in release 1.2 and +0.227 ns at 8.333 ns, 27 ps
+above the target. The path passes 45 gates with 0.03 ns of wire delay. The
+range register feeds itself through the product and the shift within the
+cycle, so a skew on the coder's registers only moves time around the loop and
+cannot help. The grade's synthesis and layout must not lose more than 27 ps on
+it.
+
+The table gives the period at which each bounding path of the release 1.2
+layout reaches zero slack and the target of +0.200 ns.
+
+=====================================  =====================  =====================
+Path                                   Zero slack             +0.200 ns
+=====================================  =====================  =====================
+coder range update                     8.106 ns (123.4 MHz)   8.306 ns (120.4 MHz)
+``u_model4`` read, lead as in 1.2      7.837 ns (127.6 MHz)   8.037 ns (124.4 MHz)
+``u_model4`` read, lead 1.0 ns         7.793 ns (128.3 MHz)   7.993 ns (125.1 MHz)
+=====================================  =====================  =====================
+
+Each period is 9.708 ns less the path's slack at 9.708 ns. These two bound any
+faster grade. Above 120 MHz the coder's loop needs new logic, and above about
+128 MHz the 1024x32 macro's access (7.83 ns at the slow corner with its 5%
+derate) leaves no slack at any lead within the window.
+
+20.5 SRAM read path and clock lead
+----------------------------------
+
+A read is sampled by the SRAM's clock and captured one cycle later by the
+capture register at its pins, so the read slack rises with the lead. For each
+port the slack at 8.333 ns is ``S(L) = L - c``, with ``L`` the port's lead as
+the clock report measures it and ``c`` = 1.375 ns - (read slack at 9.708 ns -
+lead in release 1.2). The table gives ``c`` and the least lead that keeps the
+read at +0.200 ns, from the release 1.2 record (section 4, final leads) and
+the sign-off's timing report (``func``, slow corner).
+
+================  ========  ===============  ==========  =========  ==============
+Port              Lead      Read slack       Slack at    ``c``      Lead for
+                  (ns)      9.708 ns         8.333 ns    (ns)       +0.200 ns
+================  ========  ===============  ==========  =========  ==============
+``u_model0`` A    0.997     +2.030           +0.655      0.342      0.542
+``u_model0`` B    0.995     +2.023           +0.648      0.347      0.547
+``u_model1`` A    0.970     +1.984           +0.609      0.361      0.561
+``u_model1`` B    0.968     +1.987           +0.612      0.356      0.556
+``u_model2`` A    0.957     +1.989           +0.614      0.343      0.543
+``u_model2`` B    0.956     +1.990           +0.615      0.341      0.541
+``u_model3`` A    0.981     +1.973           +0.598      0.383      0.583
+``u_model3`` B    0.985     +1.967           +0.592      0.393      0.593
+``u_model4`` A    0.956     +1.871           +0.496      0.460      0.660
+``u_model4`` B    0.942     +1.870           +0.495      0.447      0.647
+``u_weight1`` B   0.891     +3.739           +2.364      -1.473     none
+``u_fifo_in`` B   0.956     +2.743           +1.368      -0.412     none
+``u_fifo_out`` A  0.950     +2.886           +1.511      -0.561     none
+================  ========  ===============  ==========  =========  ==============
+
+The other weight ports read with more slack than ``u_weight1`` B. ``c``
+includes where the capture register sits in its branch. In release 1.2 the
+worst read of ``u_model4`` is captured by ``b_dout[15]``, whose leaf takes the
+earlier cell of its branch's share and whose clock arrives 0.25 ns before the
+mean of the pin registers. The 5% derate also takes the leaf delay cells at
+the early end in the read check and at the late end in the clock report. The
+relation therefore holds for leads made as in section 19.2. Release 1.1's leaf
+buffers gave 0.08 to 0.20 ns more read slack at the same lead (release 1.1's
+sign-off and its leads in the release 1.2 record, section 4).
+
+The window of the grade is 0.7 to 1.0 ns at the slow corner, as the clock
+report measures it. Its lower end is ``u_model4`` A's 0.660 ns, rounded up,
+which leaves the worst read at +0.240 ns (+0.540 ns at 1.0 ns). The 0.6 ns of
+section 15 would leave +0.140 ns. The ``clk_if`` ports of the two FIFOs have
+no read bound at 20 ns but are judged by the same window. Release 1.2's leads
+(0.789 to 0.997 ns) lie within it.
+
+The upper end of 1.0 ns is not set by a timing path. A longer lead takes time
+from the paths that the table below lists, and at 8.333 ns each keeps far more
+than a lead of 1.0 ns needs.
+
+================================================  ==================  ==========
+Path that a longer lead shortens                  Worst in 1.2        8.333 ns
+================================================  ==================  ==========
+pin register into SRAM input, setup (slow)        +6.285              +4.910
+SRAM output into capture register, hold (fast)    +1.369              +1.369
+capture register into stage 2, setup (slow)       +3.215              +1.840
+================================================  ==================  ==========
+
+The worst of these are ``u_weight1``'s ``B_MEN``, ``u_weight0``'s
+``A_DOUT[15]`` and ``u_model3``'s ``b_dout[25]`` into ``stretch_select``. What
+sets 1.0 ns is the SRAMs' input hold requirement at the slow corner, about 1.0
+ns (section 15). A lead that reaches it has cleared that hold, and more lead
+only adds delay cells on the pin registers' leaves and hold buffers on the
+paths into those registers (release 1.2 record, section 5). Neither depends on
+the period, so the upper end stays at 1.0 ns.
+
+20.6 Memory BIST
+----------------
+
+Memory BIST runs on ``clk_core`` at the grade's clock. The ``bist`` mode times
+the functional paths too, so its worst setup is stage 3 of the mixer as in
+``func`` (+1.498 ns, +0.123 ns at 8.333 ns), which section 20.3 closes. The
+controller's own worst path, the compare from ``mbist_bus`` into
+``u_model0.fail_q``, has +1.799 ns and +0.424 ns at 8.333 ns. Its paths
+through the selectors into the pin registers keep +0.905 ns
+(``u_model2.a_din_q``).
+
+The steps other than the functional-port pass take the same 20,539 cycles,
+which is 171.2 us at 8.333 ns. Each of the eight phases of that pass waits for
+the ``clk_if`` sequencer, so it keeps its time of 10.47 us and takes about
+1,257 cycles. The run then takes about 30,600 cycles or 255 us (est.), against
+about 29,170 cycles or 283 us at 9.708 ns, within the bench's limit of 60,000
+cycles.
+
+20.7 Ports, FIFOs and output admission
+--------------------------------------
+
+At 20.0 M qualities/s the input port carries one symbol every 2.5 ``clk_if``
+cycles, 40% of its rate of one symbol per cycle. The workload's coded stream
+is 10,159 bytes for 30,000 qualities, 0.339 bytes per quality, which is 6.8 M
+bytes/s at 20.0 M qualities/s. The packer writes 2.3 M output FIFO words/s,
+and the port, which sends one byte per ``clk_if`` cycle, reads 16.7 M words/s
+(50 M bytes/s), so its load is 13.5%.
+
+The byte credit of section 11 counts in ``clk_core`` cycles, and only the
+return of slots through the synchronized read pointer takes longer in cycles
+at the faster clock. On the workload the FIFO holds a few words, the open
+reservations are those of the symbols in the pipeline, and the credit stays
+near 1,536 slots. Neither the credit nor the port stalls the core at 20 M
+qualities/s. The port holds the core back only when the stream runs above 50 /
+20 = 2.5 bytes per quality for longer than the 1,536 slots absorb (2.91 bytes
+per quality at 17.17 M qualities/s). A badly predicted symbol can emit up to 7
+bytes (section 8.2), and the credit then holds the core to the port's rate
+with no byte lost.
+
+20.8 Crossings, synchronizers and resets
+----------------------------------------
+
+Every crossing is bounded at 8.333 ns. The worst crossing, from the input
+FIFO's port A data on ``clk_if`` into ``u_fifo_in.g_if_seq.bist_dout`` on
+``clk_core``, has +2.163 ns at 9.708 ns and +0.788 ns at 8.333 ns. The reset
+pads keep +5.134 ns and the paths to ``mbist_done`` and ``mbist_fail`` +2.132
+ns. The bound also keeps the spread among the bits of a Gray pointer under
+8.333 ns. That is one ``clk_core`` period, the shortest interval between two
+steps of a pointer written on ``clk_core``, and pointers written on ``clk_if``
+step at most every 20 ns. A synchronized sample is therefore always one
+pointer value or the next.
+
+The first stage of a two-flop synchronizer into ``clk_core`` has its setup
+slack into the second stage to settle in, which is 8.37 to 8.72 ns at 9.708 ns
+and 6.99 to 7.34 ns at 8.333 ns (sign-off's timing report, slow corner). The
+synchronizers into ``clk_if`` and ``pclk`` keep 18.9 ns and 39.0 ns. With
+1.375 ns less to settle and 16.5% more samples, the mean time between failures
+of a ``clk_core`` synchronizer falls by a factor of 1.165 exp(1.375 ns / tau),
+where tau is the flop's resolution time constant, which the kit does not give.
+The synchronizers keep two stages.
+
+The table gives the longest sequence that each reset must clear (section 2.2)
+at both periods.
+
+===============  ===================================================  ==========  ==========
+Reset            Sequence                                             9.708 ns    8.333 ns
+===============  ===================================================  ==========  ==========
+``rst_core_n``   three ``clk_if`` edges, three ``clk_core`` edges,    179 ns      170 ns
+                 then three edges of each
+``presetn``      three ``pclk`` and three ``clk_core`` edges          149 ns      145 ns
+===============  ===================================================  ==========  ==========
+
+Three ``clk_core`` edges take 25.0 ns in place of 29.1 ns. The ``clk_if``
+edges (120 of 170 ns) bound ``rst_core_n`` and ``rst_if_n``, and the ``pclk``
+edges (120 of 145 ns) bound ``presetn``, and neither clock changes, so the
+minimum length of every reset stays at 200 ns.
+
+20.9 Power and static drop
+--------------------------
+
+The power of release 1.2 on the workload (122.6 mW, typical corner) is split
+below by the power check's groups (release 1.2 record, section 7) into a fixed
+part and a part that scales with the core clock. Everything on ``clk_core``,
+the SRAMs and the pads scales, since the workload codes at the full rate and
+its data rate grows with the clock. The ``clk_if`` and ``pclk`` trees,
+branches and flops and the leakage are fixed. The split comes from the
+sign-off's power figures per instance, and the scaling part is multiplied by
+9.708 / 8.333 = 1.165.
+
+=============  ============  ==========  ===========  =================
+Group (mW)     Release 1.2   Fixed       Scaling      8.333 ns (est.)
+=============  ============  ==========  ===========  =================
+clock          11.946        1.008       10.938       13.751
+sequential     30.104        1.489       28.615       34.826
+combinational  7.775         0.124       7.651        9.037
+macro          69.040        0.004       69.036       80.431
+pad            3.736         0.008       3.728        4.351
+total          122.600       2.633       119.968      142.396
+=============  ============  ==========  ===========  =================
+
+The grade draws about 142.4 mW on the workload (est.), which leaves 3.6 mW
+under the target of 146.0 mW for the cells that its repair adds. In release
+1.2 the repair buffers drew 1.65 mW and the hold buffers 0.31 mW.
+
+A static drop grows with the current, and nearly all of the power scales by
+the same factor, so the drop of release 1.2 (record section 7) is scaled by
+142.4 / 122.6 = 1.161. The table gives the drop on each rail.
+
+======  ====================  ====================  ====================  ============
+Rail    Release 1.2           8.333 ns (est.)       1.25 times (est.)     Limit
+======  ====================  ====================  ====================  ============
+VDD     0.869% (10.4 mV)      1.01% (12.1 mV)       1.26% (15.1 mV)       1.6% and 2%
+VSS     0.968% (11.6 mV)      1.12% (13.5 mV)       1.41% (16.9 mV)       1.6% and 2%
+======  ====================  ====================  ====================  ============
+
+The limits are 1.6% (19 mV) at the workload's power and 2% (24 mV) at 1.25
+times it.
+
+20.10 Layout
+------------
+
+The grade's layout is release 1.2's flow with these differences:
+
+- Synthesis runs on release 1.1's RTL at the grade's clock, and the netlist
+  is checked for equivalence with the RTL.
+- The layout scripts read release 1.0's settings, then release 1.2's, then
+  the grade's, and build into a folder of their own, so that the release
+  1.0, 1.1 and 1.2 layouts are rebuilt unchanged.
+- The constraints take the grade's core period, so every stage times at
+  8.333 ns with the bounds of section 20.1.
+- Timing repair aims at the grade's setup target, +0.200 ns at 8.333 ns, in
+  place of release 1.2's +1.3 ns at 9.708 ns.
+- The trim stage measures each lead as the clock report does, from late
+  arrivals with the 5% derates on the global routes at the slow corner, so
+  the lead it sets is the one that the window judges. Release 1.2's trim
+  took arrivals midway between early and late and read up to 0.05 ns less
+  (release 1.2 record, section 4). The aim stays at 0.9 ns, so the grade's
+  leads end up to 0.05 ns below release 1.2's, and hold repair covers the
+  SRAM inputs that this leaves short (section 19.3).
+
+The macro placement, the power grid and the clock structure of section 15 are
+kept. The shortfalls at 8.333 ns lie in the depth of the mixer's and the
+coder's logic (sections 20.3 and 20.4), not in the wires, the grid or the
+trees, and the trim keeps every lead within the window.
+
+20.11 Targets
+-------------
+
+The table gives the grade's limits and targets with release 1.2's figure and,
+where one is derived above, the grade's expected figure.
+
+=============================================  =====================  =====================  ==================
+Figure                                         Grade                  Release 1.2            Expected
+=============================================  =====================  =====================  ==================
+Worst setup, every mode and corner             at least +0.200 ns     +0.123 ns at 8.333 ns  +0.227 ns, coder,
+                                                                                             with 20.3
+Worst hold, every mode and corner              at least +0.100 ns     +0.103 ns              as in 1.2
+Workload throughput at 8.333 ns                at least 19.8 per us   17.115 at 9.708 ns     19.94 (est.)
+Power on the workload                          at most 146.0 mW       122.6 mW               142.4 mW (est.)
+Static drop at the workload's power            at most 1.6%           0.968%                 1.12% (est.)
+Static drop at 1.25 times that power           at most 2%             1.21% (est.)           1.41% (est.)
+Routed wire                                    at most 2,650,000 um   2,512,918 um
+Final global-route overflow                    at most 10 tracks,     1 track, 94%
+                                               no area over 100%
+Standard cells without fill and decap          at most 35,000         33,347
+Hold buffers                                   at most 2,100          2,056
+SRAM clock lead (clock report, slow)           0.7 to 1.0 ns          0.789 to 0.997 ns
+Clock slew at register clock pins (typical)    at most 150 ps         135.9 ps
+Flops outside the scan chains                  0, eight chains        0, 722 to 732 flops
+                                               within 10%
+Spare clusters                                 every one unused,      103 of 103 unused,
+                                               every flop within      130.6 um
+                                               150 um of one
+=============================================  =====================  =====================  ==================
