@@ -66,6 +66,10 @@ set sram_leaf_share   0
 # Lead that the trim stage sets on the routed database at the slow corner,
 # where a release's layout runs it (release 1.0 does not)
 set sram_trim_aim     0.9
+# Arrival by which the trim stage measures a lead: "middle" of early and
+# late (release 1.2), or "late" with the derates, as the clock report that
+# judges the window takes it
+set sram_trim_measure middle
 
 # ---- timing repair ---------------------------------------------------------
 

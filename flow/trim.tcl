@@ -4,13 +4,17 @@
 
 # The tree stage sets each SRAM branch's lead on placement parasitics, and
 # routing moves it by up to a quarter nanosecond. This stage times the
-# routed database on its global routes at the slow corner (the clock report,
-# on the saved database, reads up to 0.05 ns more) and brings each branch's
-# lead to the aim by the delay cell ahead of the branch's last buffer: it
-# resizes the cell, or puts one there, or, for a lead that is short, takes a
-# step off the cell or resizes the delay cells of the pin registers' leaves,
-# all of them or a share. Only the changed cells move, and only their nets
-# are routed again. Hold repair then starts from here.
+# routed database on its global routes at the slow corner and brings each
+# branch's lead to the aim by the delay cell ahead of the branch's last
+# buffer: it resizes the cell, or puts one there, or, for a lead that is
+# short, takes a step off the cell or resizes the delay cells of the pin
+# registers' leaves, all of them or a share. Only the changed cells move,
+# and only their nets are routed again. Hold repair then starts from here.
+#
+# Measured midway between early and late arrivals, a lead reads up to 0.05
+# ns less than in the clock report, which takes late arrivals with the
+# derates. A release that sets sram_trim_measure to "late" measures as the
+# report does.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/config.tcl
@@ -102,13 +106,30 @@ proc branches {} {
   return $found
 }
 
+# Rising arrival at a clock pin at the slow corner, as sram_trim_measure
+# asks for it
+proc lead_arrival {pin} {
+  if {$::sram_trim_measure eq "middle"} {
+    return [clock_arrival $pin slow]
+  }
+  if {$::sram_trim_measure ne "late"} {
+    error "trim: unknown lead measure '$::sram_trim_measure'"
+  }
+  with_output_to_variable text { report_arrival -scene slow -digits 5 $pin }
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "trim: no rising clock arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
 # Lead of each port of a branch over the mean clock of its pin registers
 proc port_leads {ports} {
   set leads {}
   foreach port $ports {
     lassign $port clock_pin registers
-    set registers_at [lindex [arrival_spread $registers slow] 0]
-    lappend leads [expr {$registers_at - [clock_arrival [get_pins $clock_pin] slow]}]
+    set times [lmap pin $registers { lead_arrival $pin }]
+    set registers_at [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    lappend leads [expr {$registers_at - [lead_arrival [get_pins $clock_pin]]}]
   }
   return $leads
 }
