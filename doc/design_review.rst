@@ -151,7 +151,45 @@ measured, so no change was made. Its proposal to aim the tree stage at
 0.75 ns was not taken, since the trim stage now brings a lead above the
 window back (G3).
 
-5. Status
+5. Review of release 1.3
+========================
+
+Section 20 of the specification, the 120 MHz grade, was reviewed against the
+requirements and the grade's limits before the grade's layout was built, by
+working concrete cases through the text. Each finding is entered below in
+the same form.
+
+=====  ========  ===================================================  ============================================  ===========================================
+ID     Severity  Failing case                                         Fix                                           Cover
+=====  ========  ===================================================  ============================================  ===========================================
+H1     high      A lead is made on the pin registers' leaves, so a    Text and settings: the trim stage aims at     Sign-off setup on the grade's layout in
+                 lead 0.05 ns lower takes 0.045 ns of setup from the  0.95 ns on the clock report's measure, which  every mode and corner; clock report leads
+                 stage 5 paths into ``write_pin`` and the weight pin  keeps release 1.2's physical leads; setup     against the window
+                 registers; at the window's 0.7 ns floor              into the pin registers is timed per path.
+                 ``write_pin`` ends at +0.015 ns.
+H2     medium    Hold is expected as in release 1.2 (+0.103 ns,       Text: leads as in release 1.2, no skew        Hold-buffer count and sign-off hold on the
+                 2,056 buffers) while lower leads, skews and a new    groups unless a report needs them; the hold   grade's layout, shift mode at fast
+                 netlist all add hold load; 44 spare buffers cover    buffers are estimated from release 1.2.       included
+                 one more buffer on 6% of the SRAM inputs.
+H3     medium    Repair aimed at +0.200 ns, the target itself, can    Settings: repair aims at +0.300 ns; text:     Sign-off setup on the grade's layout; the
+                 leave endpoints at +0.2 ns on its own parasitics     the coder's fallback is an RTL patch with     record compares the layout's last slack
+                 that extraction then reads under it; the coder       the one-cycle update and a timing report.     with sign-off's
+                 keeps only 27 ps and no skew helps it.
+H4     medium    No figure is given for the SRAMs' minimum period     Text: the macros' Liberty gives a minimum     Sign-off slack (pulse width) in ``func``
+                 and pulse widths at 8.333 ns, with up to 1.0 ns of   pulse width of 0.4 ns on each clock pin and   and ``bist`` at every corner
+                 leaf delay cells distorting the clock.               no minimum period; 4.17 ns high and low.
+H5     medium    The skew fallback of section 20.3 changes the        Text: the skews are a change to the clock     A timing run with the group latencies
+                 clock structure that the grade keeps, and            structure that a timing report must justify;  before any is built; sign-off slack
+                 ``stretch_update``'s own paths are not budgeted.     the slacks into and out of every group.
+H6     medium    Pins are not said to come from release 1.2's DEF;    Text: the pins come from release 1.2's final  Sign-off lock and frozen on the grade's
+                 a pin placer could move a pin along its side and     DEF, held by the ``[frozen]`` table of the    layout
+                 every stated check would still pass.                 grade's configuration.
+H7     low       The bounding-path table leaves out the mixer, whose  Text: the mixer's rows are added; the coder   None (text)
+                 stage 3 reaches +0.200 ns at 8.410 ns and stage 5    bounds a faster grade only with the skews.
+                 at 8.349 ns, before the coder's 8.306 ns.
+=====  ========  ===================================================  ============================================  ===========================================
+
+6. Status
 =========
 
 The table gives where each finding stands on the routed chip of release 1.0,

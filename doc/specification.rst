@@ -1008,6 +1008,13 @@ endpoint (section 19.3). Stage 2 (+1.226 ns) could also give to stage 3, but
 each ``stretch_select`` register loads a ``stretch_sum`` register directly,
 and the hold of that copy would take the whole skew.
 
+Such a skew changes the clock structure of section 15, so it is built only
+where the grade's own timing report shows a miss that synthesis and sizing
+leave. The slacks into and out of each moved group, ``stretch_update``
+included, and the hold of every path into it, scan shift included, are then
+read from a timing run with the group latencies set, in every mode and
+corner, before the skew is built.
+
 20.4 Coder range update
 -----------------------
 
@@ -1026,15 +1033,27 @@ layout reaches zero slack and the target of +0.200 ns.
 =====================================  =====================  =====================
 Path                                   Zero slack             +0.200 ns
 =====================================  =====================  =====================
+mixer stage 3, ``dot``                 8.210 ns (121.8 MHz)   8.410 ns (118.9 MHz)
+mixer stage 5, ``write_pin``           8.149 ns (122.7 MHz)   8.349 ns (119.8 MHz)
 coder range update                     8.106 ns (123.4 MHz)   8.306 ns (120.4 MHz)
 ``u_model4`` read, lead as in 1.2      7.837 ns (127.6 MHz)   8.037 ns (124.4 MHz)
 ``u_model4`` read, lead 1.0 ns         7.793 ns (128.3 MHz)   7.993 ns (125.1 MHz)
 =====================================  =====================  =====================
 
-Each period is 9.708 ns less the path's slack at 9.708 ns. These two bound any
-faster grade. Above 120 MHz the coder's loop needs new logic, and above about
-128 MHz the 1024x32 macro's access (7.83 ns at the slow corner with its 5%
-derate) leaves no slack at any lead within the window.
+Each period is 9.708 ns less the path's slack at 9.708 ns. On the release 1.2
+layout the two mixer stages reach the target first, and the grade's synthesis
+and repair must close them (section 20.3). Once they are closed, the coder
+and the read bound any faster grade. Above 120 MHz the coder's loop needs new
+logic, and above about 128 MHz the 1024x32 macro's access (7.83 ns at the
+slow corner with its 5% derate) leaves no slack at any lead within the
+window. Should the grade's layout leave the coder under the target, the only
+fix is an RTL patch that keeps the one-cycle update of section 8.1, made with
+the timing report that shows the miss.
+
+The macros' Liberty views give each clock pin a minimum pulse width of 0.4
+ns and no minimum period. At 8.333 ns the clock is high and low for about
+4.17 ns, and the leaf delay cells of a lead distort it by a few tens of
+picoseconds, so the pulse-width checks keep more than 3.7 ns.
 
 20.5 SRAM read path and clock lead
 ----------------------------------
@@ -1082,6 +1101,18 @@ which leaves the worst read at +0.240 ns (+0.540 ns at 1.0 ns). The 0.6 ns of
 section 15 would leave +0.140 ns. The ``clk_if`` ports of the two FIFOs have
 no read bound at 20 ns but are judged by the same window. Release 1.2's leads
 (0.789 to 0.997 ns) lie within it.
+
+The window's lower end holds the read only. A lead is made on the leaves of
+the pin registers (section 19.2), so a lower lead also clocks the pin
+registers earlier and takes setup from the stage 5 paths into ``write_pin``
+and the weight pin registers. Because the setup check takes the leaf cells
+early and the clock report late, each 0.05 ns of reported lead costs about
+0.045 ns there. At 0.7 ns a port that led by 0.997 ns in release 1.2 would
+leave ``write_pin`` at about +0.015 ns. The grade therefore keeps release
+1.2's physical leads: the trim aims at 0.95 ns on the clock report's measure,
+which is release 1.2's 0.9 ns on its midway measure (section 20.10), and the
+setup into every pin register is judged path by path by the timing of every
+mode and corner.
 
 The upper end of 1.0 ns is not set by a timing path. A longer lead takes time
 from the paths that the table below lists, and at 8.333 ns each keeps far more
@@ -1233,15 +1264,19 @@ The grade's layout is release 1.2's flow with these differences:
   1.0, 1.1 and 1.2 layouts are rebuilt unchanged.
 - The constraints take the grade's core period, so every stage times at
   8.333 ns with the bounds of section 20.1.
-- Timing repair aims at the grade's setup target, +0.200 ns at 8.333 ns, in
-  place of release 1.2's +1.3 ns at 9.708 ns.
+- Timing repair aims at +0.300 ns at 8.333 ns, 0.1 ns above the grade's
+  setup target, in place of release 1.2's +1.3 ns at 9.708 ns. The guard
+  covers the difference between the parasitics that repair reads and those
+  that sign-off extracts.
 - The trim stage measures each lead as the clock report does, from late
   arrivals with the 5% derates on the global routes at the slow corner, so
   the lead it sets is the one that the window judges. Release 1.2's trim
   took arrivals midway between early and late and read up to 0.05 ns less
-  (release 1.2 record, section 4). The aim stays at 0.9 ns, so the grade's
-  leads end up to 0.05 ns below release 1.2's, and hold repair covers the
-  SRAM inputs that this leaves short (section 19.3).
+  (release 1.2 record, section 4). The aim is 0.95 ns on this measure, so
+  the physical leads stay those of release 1.2 (section 20.5).
+- Pins, pin order and the outline are those of release 1.2's final layout.
+  The grade's sign-off configuration holds them in its frozen table, with
+  the grade's limits and targets.
 
 The macro placement, the power grid and the clock structure of section 15 are
 kept. The shortfalls at 8.333 ns lie in the depth of the mixer's and the
@@ -1268,8 +1303,9 @@ Routed wire                                    at most 2,650,000 um   2,512,918 
 Final global-route overflow                    at most 10 tracks,     1 track, 94%
                                                no area over 100%
 Standard cells without fill and decap          at most 35,000         33,347
-Hold buffers                                   at most 2,100          2,056
-SRAM clock lead (clock report, slow)           0.7 to 1.0 ns          0.789 to 0.997 ns
+Hold buffers                                   at most 2,100          2,056                  about 2,056, leads
+                                                                                             as in 1.2
+SRAM clock lead (clock report, slow)           0.7 to 1.0 ns          0.789 to 0.997 ns      0.90 to 1.00 ns
 Clock slew at register clock pins (typical)    at most 150 ps         135.9 ps
 Flops outside the scan chains                  0, eight chains        0, 722 to 732 flops
                                                within 10%
