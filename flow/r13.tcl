@@ -8,10 +8,16 @@
 
 # The trim stage measures each lead as the clock report does, with late
 # arrivals and the derates, so that the lead it sets is the one that the
-# window judges.
+# window judges. On that measure release 1.2's aim of 0.9 ns reads about
+# 0.95 ns, and aiming there keeps release 1.2's physical leads: a lower lead
+# takes setup from the stage 5 paths into the write pin registers and adds
+# hold buffers at SRAM inputs.
 set sram_trim_measure late
+set sram_trim_aim     0.95
 
 # ---- timing repair ---------------------------------------------------------
 
-# Repair aims at the grade's setup target at 8.333 ns.
-set setup_margin      0.2
+# Repair aims 0.1 ns above the grade's setup target at 8.333 ns, so that
+# the difference between its parasitics and extraction cannot take an
+# endpoint under the target.
+set setup_margin      0.3
