@@ -148,9 +148,11 @@ signoff:
 	exit $$status
 
 # The function sign-off of release 1.0's sources, and of release 1.1's, which
-# releases 1.2 and 1.3 share; the release 1.1 cases; release 1.2 through
-# placement; the 120 MHz grade through placement and its bench at 8.333 ns
-ci: model lint signoff-function eco-cases signoff-function-eco r12-ci r13-ci signoff-function-r13
+# releases 1.2 and 1.3 share; the release 1.1 cases; the 120 MHz grade
+# through placement and its bench at 8.333 ns. The grade's placement checks
+# stand in for release 1.2's (r12-ci), whose layout scripts and settings
+# they run too: with both, CI took 22 minutes, over its 20.
+ci: model lint signoff-function eco-cases signoff-function-eco r13-ci signoff-function-r13
 
 # ---- housekeeping -----------------------------------------------------------
 
