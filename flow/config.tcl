@@ -70,6 +70,12 @@ set sram_trim_aim     0.9
 # late (release 1.2), or "late" with the derates, as the clock report that
 # judges the window takes it
 set sram_trim_measure middle
+# Band around the aim in which the trim stage leaves a branch's mean lead,
+# and the highest single port lead it leaves ("" for no bound)
+set sram_trim_tolerance 0.05
+set sram_trim_ceiling   ""
+# 1 trims the leads in the route stage too, ahead of its hold repair
+set route_lead_trim   0
 
 # ---- timing repair ---------------------------------------------------------
 

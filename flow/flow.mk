@@ -94,7 +94,7 @@ $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/aubisque_place
 
 # Each stage after placement starts from the database of the one before,
 # and all of them read every mode's constraints.
-FLOW_TIMED      = $(FLOW_COMMON) flow/checks.tcl flow/timing.tcl $(SDC_FILES)
+FLOW_TIMED      = $(FLOW_COMMON) flow/checks.tcl flow/timing.tcl flow/leads.tcl $(SDC_FILES)
 
 $(LAYOUT_DIR)/3_spares.odb $(LAYOUT_DIR)/3_spares.def $(LAYOUT_DIR)/spare_clusters.csv &: \
     $(LAYOUT_DIR)/3_place.odb flow/spares.tcl $(FLOW_TIMED)

@@ -12,8 +12,15 @@
 # 0.95 ns, and aiming there keeps release 1.2's physical leads: a lower lead
 # takes setup from the stage 5 paths into the write pin registers and adds
 # hold buffers at SRAM inputs.
-set sram_trim_measure late
-set sram_trim_aim     0.95
+set sram_trim_measure   late
+set sram_trim_aim       0.965
+set sram_trim_tolerance 0.03
+set sram_trim_ceiling   1.0
+# The route stage repairs hold on global routes before the trim stage. It
+# trims the leads first, so that its repair sees the leads that the trim
+# stage keeps: cutting a lead after that repair added 212 to 387 hold
+# buffers in the ECO stage.
+set route_lead_trim     1
 
 # ---- timing repair ---------------------------------------------------------
 

@@ -100,6 +100,17 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
+
+# Where set, the SRAM leads are trimmed here as well, so that hold repair
+# sees the leads that the trim stage will keep rather than the tree stage's.
+if {$route_lead_trim} {
+  detailed_placement
+  global_route -end_incremental
+  source $flow_dir/leads.tcl
+  trim_leads
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(LAYOUT_DIR)/5_congestion_repaired.rpt \
