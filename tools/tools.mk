@@ -16,11 +16,13 @@ space := $(empty) $(empty)
 SYNTH_NETLIST = build/synth/aubisque.v
 SYNTH_INPUTS  = tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(PROCMON_LIB)
 
-# $(1) folder, $(2) MODELS, $(3) sources if not the design's
+# $(1) folder, $(2) MODELS, $(3) sources if not the design's, $(4) core
+# period if not the constraints' own. A period left in the caller's
+# environment never reaches a synthesis that names none.
 define synthesize
 rm -rf $(1)/stages
 mkdir -p $(1)
-SLOW_LIBS="$(SLOW_LIBS)" $(SYNTH) tools/synth.tcl $(1) $(2) $(PROCMON_LIB) $(if $(3),$(3),$(RTL_FILES)) \
+$(if $(4),CORE_PERIOD=$(4),env -u CORE_PERIOD) SLOW_LIBS="$(SLOW_LIBS)" $(SYNTH) tools/synth.tcl $(1) $(2) $(PROCMON_LIB) $(if $(3),$(3),$(RTL_FILES)) \
     > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
 grep -h 'FLOW-040\|PROOF-001' $(1)/synth.log
 cat $(1)/summary.txt
