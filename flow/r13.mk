@@ -28,10 +28,8 @@ r13-equiv: $(EQUIV_R13_SYNTH_VERDICT)
 
 r13-equiv-placed: $(EQUIV_R13_PLACED_VERDICT)
 
-# The period stays with this netlist alone, not with what it is built from
-$(R13_SYNTH): private export CORE_PERIOD = $(R13_PERIOD)
 $(R13_SYNTH): $(ECO_DIR)/sources.stamp $(SYNTH_INPUTS)
-	$(call synthesize,$(R13_DIR)/synth,5,$(ECO_RTL_FILES))
+	$(call synthesize,$(R13_DIR)/synth,5,$(ECO_RTL_FILES),$(R13_PERIOD))
 
 # Release 1.1's runs, each at the grade's period
 $(R13_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
