@@ -57,12 +57,16 @@ r13-gds: r13-layout
 # ---- checks -------------------------------------------------------------------
 
 # As for release 1.2, with the grade's own cell and hold-buffer targets. The
-# clock report reads the constraints, so it runs at the grade's period.
+# clock report reads the constraints, so it runs at the grade's period, and
+# judges the grade's lead window of 0.7 to 1.0 ns, whose lower end keeps the
+# SRAM reads at the setup target.
+R13_CLOCK_LIMITS = IF_INSERTION_MAX=1.8 SRAM_LEAD_MIN=0.7 SRAM_LEAD_MAX=1.0
 R13_OWN_DIR    = build/own_checks_r13
 R13_CHECK_VARS = OWN_DIR=$(R13_OWN_DIR) FINAL_DEF=$(R13_LAYOUT_DIR)/final.def \
                  FINAL_DB=$(R13_LAYOUT_DIR)/final.odb SCAN_NETLIST=$(R13_LAYOUT_DIR)/final.v \
                  SCAN_CHAINS=$(R13_LAYOUT_DIR)/scan_chains.txt XCHECK_NETLIST=$(R13_LAYOUT_DIR)/final_logic.v \
-                 SPARE_POSITIONS=$(R13_LAYOUT_DIR)/spare_clusters.csv XCHECK_RTL="$(ECO_RTL_FILES)"
+                 SPARE_POSITIONS=$(R13_LAYOUT_DIR)/spare_clusters.csv XCHECK_RTL="$(ECO_RTL_FILES)" \
+                 CLOCK_LIMITS_slow="$(R13_CLOCK_LIMITS)"
 R13_TARGETS    = TARGETS_DIR=$(R13_LAYOUT_DIR) TARGETS_OUT=$(R13_OWN_DIR)/targets TARGETS_RELEASE=r13 \
                  TARGETS_HOLD_MAX=2100 TARGETS_CELLS_MAX=35000
 
