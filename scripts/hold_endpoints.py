@@ -17,6 +17,9 @@ CODER       = re.compile(r"^u_core\.u_coder\.(range|low)")
 MIXER       = re.compile(r"^u_core\.(u_mixer|u_weight[01])\.")
 UNIT        = re.compile(r"^u_core\.(?:g_\w+\.)?(\w+)")
 LOOP        = "mixer loop"
+PRODUCT_SUM = re.compile(r"^u_core\.u_mixer\.dot\[")
+UPDATE      = re.compile(r"^u_core\.(u_bank\.write_pin|u_weight[01]\.a_din_q)\[")
+BIST        = re.compile(r"^u_core\.u_mbist\.|bist_")
 
 
 def arguments():
@@ -177,9 +180,16 @@ def classify_setup(role, start, end, launch, capture):
         return "crossing"
     if SRAM_OUTPUT.search(start):
         return "SRAM read"
+    if BIST.search(start) or BIST.search(end):
+        return "BIST"
     if CODER.search(start) or CODER.search(end):
         return "coder range update"
     if MIXER.search(start) or MIXER.search(end):
+        # Stage 3 ends in the product sum, stage 5 in the write registers
+        if PRODUCT_SUM.search(end):
+            return "product sum"
+        if UPDATE.search(end):
+            return "update"
         return LOOP
     return "register"
 
@@ -208,8 +218,8 @@ def tally(counter):
     return ", ".join(f"{name} {number}" for name, number in counter.most_common())
 
 
-# The mixer loop is the critical region when it holds more than half of the
-# worst endpoints
+# The mixer loop, product sum and update included, is the critical region
+# when it holds more than half of the worst endpoints
 def verdict(ranked):
     classes = Counter(entry[6] for entry in ranked)
     launched = Counter(unit(entry[2]) for entry in ranked)
@@ -217,8 +227,9 @@ def verdict(ranked):
     at_corner = Counter(entry[1] for entry in ranked)
     corners = ", ".join(f"{number} at the {name} corner" for name, number in at_corner.most_common())
     leading, number = classes.most_common(1)[0]
+    in_loop = classes[LOOP] + classes["product sum"] + classes["update"]
     where = (f"the critical region is the {LOOP}, where the floorplan expects it"
-             if classes[LOOP] * 2 > len(ranked) else
+             if in_loop * 2 > len(ranked) else
              f"the critical region lies elsewhere, in the {leading} class ({number} of {len(ranked)}), "
              f"not in the {LOOP} that the floorplan expects")
     return (f"verdict: the {len(ranked)} worst func setup endpoints ({ranked[0][0]:+.3f} to {ranked[-1][0]:+.3f} ns, "
