@@ -151,8 +151,17 @@ signoff:
 # releases 1.2 and 1.3 share; the release 1.1 cases; the 120 MHz grade
 # through placement and its bench at 8.333 ns. The grade's placement checks
 # stand in for release 1.2's (r12-ci), whose layout scripts and settings
-# they run too: with both, CI took 22 minutes, over its 20.
-ci: model lint signoff-function eco-cases signoff-function-eco r13-ci signoff-function-r13
+# they run too: with both, CI took 22 minutes, over its 20. The grade's bench
+# runs beside the rest, since its build alone takes six minutes on one core.
+CI_GRADE_LOG = build/signoff/function-r13.log
+
+ci: model lint $(R13_DESIGN)
+	@mkdir -p $(dir $(CI_GRADE_LOG)); status=0; \
+	$(MAKE) --no-print-directory signoff-function-r13 > $(CI_GRADE_LOG) 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory signoff-function eco-cases signoff-function-eco r13-ci || status=1; \
+	wait $$grade || status=1; \
+	cat $(CI_GRADE_LOG); \
+	exit $$status
 
 # ---- housekeeping -----------------------------------------------------------
 
