@@ -27,6 +27,7 @@ def arguments():
     parser.add_argument("--timing", required=True, help="the timing folder of a sign-off run")
     parser.add_argument("--check", choices=["hold", "setup"], default="hold")
     parser.add_argument("--count", type=int, default=20)
+    parser.add_argument("--by-class", action="store_true", help="with setup: the worst endpoint of each class instead")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
 
@@ -207,6 +208,21 @@ def worst_setup(timing, mode, count):
     return sorted(worst.values())[:count]
 
 
+# The worst endpoint of each class, and how many endpoints of it lie under
+# each slack of the bounds
+def by_class(timing, mode, bounds):
+    ranked = worst_setup(timing, mode, None)
+    classes = {}
+    for entry in ranked:
+        kind = entry[6]
+        if kind not in classes:
+            classes[kind] = [entry] + [0] * len(bounds)
+        for index, bound in enumerate(bounds):
+            if entry[0] < bound:
+                classes[kind][index + 1] += 1
+    return classes
+
+
 def unit(pin):
     if "/" not in pin:
         return "port"
@@ -245,6 +261,27 @@ def main():
     args = arguments()
     timing = Path(args.timing)
     lines = []
+    if args.by_class:
+        bounds = [0.2, 0.5]
+        for mode in MODES:
+            classes = by_class(timing, mode, bounds)
+            lines.append(f"Mode ``{mode}``, the worst setup endpoint of each class over the three corners, and the "
+                         f"endpoints of the class under {bounds[0]:+.3f} and {bounds[1]:+.3f} ns:")
+            lines.append("")
+            rule = f"{'=' * 18}  ========  ======  {'=' * 58}  {'=' * 58}  =====  ====="
+            lines.append(rule)
+            lines.append(f"{'Class':18s}  {'Slack':8s}  {'Corner':6s}  {'Launch':58s}  {'Capture pin':58s}  "
+                         f"{'<0.2':5s}  {'<0.5':5s}")
+            lines.append(rule)
+            for kind, (entry, *under) in sorted(classes.items(), key=lambda item: item[1][0][0]):
+                slack, corner, start, pin = entry[:4]
+                lines.append(f"{kind:18s}  {slack:+8.3f}  {corner:6s}  {start[:58]:58s}  {pin[:58]:58s}  "
+                             f"{under[0]:5d}  {under[1]:5d}")
+            lines.append(rule)
+            lines.append("")
+        Path(args.out).write_text("\n".join(lines))
+        print("\n".join(lines))
+        return
     worst = worst_setup if args.check == "setup" else worst_hold
     func = None
     for mode in MODES:
