@@ -1,5 +1,5 @@
 # ============================================================================
-# pictures.mk : congestion pictures of releases 1.1 and 1.2
+# pictures.mk : congestion and layout pictures of the releases
 # ============================================================================
 
 .PHONY: congestion-pictures
@@ -41,14 +41,20 @@ congestion-pictures:
 	@mkdir -p $(PICTURES_DIR)
 	$(call congestion_picture,congestion_r11,$(PICTURES_R11),)
 	$(call congestion_picture,congestion_r12,$(R12_LAYOUT_DIR),$(R12_SETTINGS))
+	$(call congestion_picture,congestion_r13,$(R13_LAYOUT_DIR),$(R13_SETTINGS))
 
-# The README's layout picture: release 1.2's final picture from the flow,
-# reduced to 800 pixels and 64 colors
+# Layout pictures of releases 1.2 and 1.3, the README's being the newest:
+# the flow's final picture, reduced to 800 pixels and 64 colors
 .PHONY: routed-picture
 
+# $(1) layout folder, $(2) picture name
+define routed_picture
+@test -s $(1)/aubisque_final.png || { echo "routed-picture: $(1)/aubisque_final.png is missing"; exit 1; }
+$(PICTURE_SHRINK) $(1)/aubisque_final.png -resize 800x800 -dither None -colors 64 PNG8:$(PICTURES_DIR)/$(2).png
+@echo "routed-picture: $(PICTURES_DIR)/$(2).png, $$(stat -c %s $(PICTURES_DIR)/$(2).png) bytes"
+endef
+
 routed-picture:
-	@test -s $(R12_LAYOUT_DIR)/aubisque_final.png || { echo "routed-picture: $(R12_LAYOUT_DIR)/aubisque_final.png is missing"; exit 1; }
 	@mkdir -p $(PICTURES_DIR)
-	$(PICTURE_SHRINK) $(R12_LAYOUT_DIR)/aubisque_final.png -resize 800x800 -dither None -colors 64 \
-	    PNG8:$(PICTURES_DIR)/aubisque_r12_routed.png
-	@echo "routed-picture: $(PICTURES_DIR)/aubisque_r12_routed.png, $$(stat -c %s $(PICTURES_DIR)/aubisque_r12_routed.png) bytes"
+	$(call routed_picture,$(R12_LAYOUT_DIR),aubisque_r12_routed)
+	$(call routed_picture,$(R13_LAYOUT_DIR),aubisque_r13_routed)
