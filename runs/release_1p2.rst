@@ -486,13 +486,19 @@ Mode   Corner  Setup 1.1  Setup 1.2  Hold 1.1  Hold 1.2
 func   slow    +1.462     +1.498     +0.087    +0.138  
 func   typ     +3.824     +3.593     +0.088    +0.126  
 func   fast    +4.115     +3.970     +0.074    +0.103  
-shift  slow    +4.151     +4.626     +0.317    +0.358  
-shift  typ     +6.366     +6.569     +0.176    +0.229  
-shift  fast    +7.659     +7.706     +0.078    +0.106  
+shift  slow    +3.205     +2.700     +0.317    +0.358  
+shift  typ     +5.865     +5.775     +0.176    +0.229  
+shift  fast    +7.113     +7.024     +0.078    +0.106  
 bist   slow    +1.462     +1.498     +0.087    +0.138  
 bist   typ     +3.824     +3.593     +0.088    +0.126  
 bist   fast    +4.115     +3.970     +0.074    +0.103  
 =====  ======  =========  =========  ========  ========
+
+The shift rows first gave the register paths alone (+4.626 ns at the slow
+corner in 1.2). They now take the worst of the register and the output
+port paths, as the other rows do, and in the shift mode the output ports
+are the worst (``out_data`` and ``prdata``, ``release_1p2_endpoints.rst``,
+section 2).
 
 The static drop at the workload's power, per rail:
 

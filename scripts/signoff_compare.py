@@ -59,10 +59,12 @@ def main():
     for mode in MODES:
         for corner in CORNERS:
             row = [mode, corner.split("_")[0]]
+            # The worst of the register and the output port paths
             for check in ("setup", "hold"):
                 for values in slacks:
-                    name = f"{check}/{mode}/{corner}"
-                    row.append(f"{values[name]:+.3f}" if name in values else "n/r")
+                    found = [values[name] for name in (f"{check}/{mode}/{corner}", f"output_{check}/{mode}/{corner}")
+                             if name in values]
+                    row.append(f"{min(found):+.3f}" if found else "n/r")
             rows.append(row)
     print(table(header, rows))
     print()
