@@ -53,12 +53,6 @@ name   = ["u_pad_in_ready/pad", "u_pad_out_data_*/pad", "u_pad_out_last/pad", "u
           "u_pad_mbist_fail/pad"]
 reason = "The 10 pF board load of the specification exceeds the output pad's Liberty limit of 2.1 pF, while its delay tables reach 15 pF."
 
-# ---- planted faults -------------------------------------------------------------
-
-[[fault]]
-patch = "tests/faults/model_wen_stuck.patch"
-fails = "bench:run/test=mbist,seed=10"
-
 # ---- clock-domain crossings -----------------------------------------------------
 
 [[crossing]]

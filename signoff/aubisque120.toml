@@ -16,6 +16,13 @@ synth = "build/r13/synth/aubisque.v"
 def   = "build/r13/layout/$stage.def"
 gds   = "build/r13/layout/final.gds"
 
+# ---- planted faults -------------------------------------------------------------
+
+# The grade's runs carry its period in their plusargs, and so in their names
+[[fault]]
+patch = "tests/faults/model_wen_stuck.patch"
+fails = "bench:run/test=mbist,seed=10,period_ns=8.333"
+
 # ---- modes ------------------------------------------------------------------
 
 # Every mode reads the grade's core period, which also bounds the crossings,
