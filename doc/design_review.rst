@@ -193,8 +193,8 @@ H7     low       The bounding-path table leaves out the mixer, whose  Text: the 
 =========
 
 The table gives where each finding stands on the routed chip of release 1.0,
-for the E rows on that of release 1.1, and for the G rows on that of
-release 1.2.
+for the E rows on that of release 1.1, for the G rows on that of release
+1.2, and for the H rows on that of release 1.3.
 A finding is closed when its covering test or run has passed.
 
 =====  ======  ======================================================================
@@ -243,8 +243,22 @@ G3     closed  the trim stage moved ``u_weight1`` from 1.005 to 0.895 ns (clock
                report)
 G4     open    the window is judged by the clock report (0.789 to 0.997 ns); the
                trim stage still measures midway between early and late arrivals
-               and reads up to 0.05 ns less
+               and reads up to 0.05 ns less. Release 1.2 stays so; in release 1.3
+               the trim measures late arrivals and agrees with the report within
+               2 ps on the ``clk_core`` branches (0.037 and 0.050 ns on the two
+               ``clk_if`` branches, whose register sets differ)
 G5     closed  sign-off hold +0.103 ns over every mode and corner on release 1.2
 G6     closed  140 endpoints in the extracted round; sign-off routing and drc pass
 G7     closed  sign-off hold at SRAM pins +0.103 ns on release 1.2
+H1     closed  sign-off setup +0.292 ns over every mode and corner on release 1.3;
+               clock report leads 0.887 to 0.996 ns at slow
+H2     open    sign-off hold +0.103 ns over every mode and corner, but 2,215 hold
+               buffers against at most 2,100 (``signoff/pending``)
+H3     closed  sign-off setup +0.292 ns, against +0.368 ns on the layout's own
+               global routes; the coder's worst path +0.608 ns
+H4     closed  sign-off slack, pulse-width items included, passes in ``func`` and
+               ``bist`` at every corner
+H5     closed  no skew group was needed: setup closed by synthesis and repair
+H6     closed  sign-off lock and frozen (ports, pins, pin order, outline) pass
+H7     closed  section 20.4 holds the mixer's rows
 =====  ======  ======================================================================

@@ -222,7 +222,36 @@ delivers its LEF, GDS, Liberty and netlist and checks them against the
 placeholder's. Its enable gate area must be at least the 0.06 um2 stated
 above.
 
-8. Open items
+8. The 120 MHz grade
+====================
+
+Release 1.3 is a second grade of the chip with the core clock at 120 MHz.
+Die, pads, bond pads, pinout, supplies, port timing, test modes and the
+reset rules above are those of release 1.2, so the package and the board
+are shared by both grades. Its registers read as release 1.2's, ``CONFIG``
+0x15 included, so software cannot tell the two grades apart from the chip.
+The table gives the figures that differ, from the grade's recorded sign-off
+(``runs/release_1p3.rst``, section 7).
+
+==========================================  ======================  ======================
+Figure                                      Releases 1.0 to 1.2     Release 1.3
+==========================================  ======================  ======================
+``clk_core`` period (slow corner)           9.708 ns (103 MHz)      8.333 ns (120 MHz)
+Sustained rate, unbounded blocks            17.17 M qualities/s     20.00 M qualities/s
+Workload throughput (two blocks of 15,000)  17.115 per us           19.938 per us
+Power on the workload                       122.6 mW (1.2)          142.3 mW
+Static drop at the workload, VDD and VSS    0.869%, 0.968% (1.2)    1.02%, 1.12%
+Static drop at 1.25 times the workload      1.09%, 1.21% (1.2)      1.27%, 1.40%
+Memory BIST run (estimate)                  about 283 us            about 255 us
+==========================================  ======================  ======================
+
+The grade needs blocks of 8,711 qualities or more for 19.8 M qualities/s,
+since the model clear between blocks takes about 530 ``clk_core`` cycles
+(specification, section 20.1). The ``clk_core`` pad must be driven at 8.333
+ns or slower, and the interface and APB clocks stay at 20 ns and 40 ns. The
+grade is signed off at 8.333 ns alone.
+
+9. Open items
 =============
 
 The items below are open at release 1.0.

@@ -1108,11 +1108,11 @@ registers earlier and takes setup from the stage 5 paths into ``write_pin``
 and the weight pin registers. Because the setup check takes the leaf cells
 early and the clock report late, each 0.05 ns of reported lead costs about
 0.045 ns there. At 0.7 ns a port that led by 0.997 ns in release 1.2 would
-leave ``write_pin`` at about +0.015 ns. The grade therefore keeps release
-1.2's physical leads: the trim aims at 0.95 ns on the clock report's measure,
-which is release 1.2's 0.9 ns on its midway measure (section 20.10), and the
-setup into every pin register is judged path by path by the timing of every
-mode and corner.
+leave ``write_pin`` at about +0.015 ns. The grade therefore keeps leads at
+least as long as release 1.2's: the trim aims at 0.965 ns on the clock
+report's measure, about release 1.2's 0.9 ns on its midway measure (section
+20.10), and the setup into every pin register is judged path by path by the
+timing of every mode and corner.
 
 The upper end of 1.0 ns is not set by a timing path. A longer lead takes time
 from the paths that the table below lists, and at 8.333 ns each keeps far more
@@ -1272,8 +1272,14 @@ The grade's layout is release 1.2's flow with these differences:
   arrivals with the 5% derates on the global routes at the slow corner, so
   the lead it sets is the one that the window judges. Release 1.2's trim
   took arrivals midway between early and late and read up to 0.05 ns less
-  (release 1.2 record, section 4). The aim is 0.95 ns on this measure, so
-  the physical leads stay those of release 1.2 (section 20.5).
+  (release 1.2 record, section 4). The aim is 0.965 ns on this measure,
+  and a branch is left alone within 0.03 ns of it unless a port leads by
+  more than 1.0 ns, so the physical leads are at least release 1.2's
+  (section 20.5).
+- The route stage trims the leads too, on its global routes between setup
+  and hold repair, so that hold is repaired at the leads that the trim stage
+  then keeps. A lead cut after that repair leaves SRAM inputs short, which
+  the ECO stage then buffers.
 - Pins, pin order and the outline are those of release 1.2's final layout.
   The grade's sign-off configuration holds them in its frozen table, with
   the grade's limits and targets.
