@@ -53,6 +53,12 @@ release_1p2 q1              routed      uncommitted   n/r        n/r        n/r 
 release_1p2 q2              routed      uncommitted   n/r        n/r        n/r        1         n/r    n/r         33,432
 release_1p2 q3              routed      uncommitted   n/r        n/r        n/r        1         n/r    n/r         33,207
 release_1p2 t15 record      GDS         a6d3b35       +1.498     0.000      +0.103     1         0      636,366     33,347
+release_1p3 t1              routed      30e2fce       +0.341     0.000      +0.105     8         n/r    n/r         33,813
+release_1p3 t2              routed      uncommitted   +0.420     0.000      +0.103     12        n/r    n/r         33,950
+release_1p3 t3              routed      uncommitted   n/r        n/r        n/r        10        n/r    n/r         33,761
+release_1p3 t4              routed      uncommitted   n/r        n/r        n/r        10        n/r    n/r         33,808
+release_1p3 t5              ECO stage   uncommitted   n/r        n/r        n/r        4         n/r    n/r         n/r
+release_1p3 t6 release      GDS         0d790a4       +0.292     0.000      +0.103     10        0      640,817     33,761
 ==========================  ==========  ============  =========  =========  =========  ========  =====  ==========  =========
 
 Records:
@@ -86,6 +92,10 @@ Records:
   the release layout. The instances of t9, t14 and the probes are counted at
   the ECO stage, before the extracted hold round, and the overflow of t12
   and t13 is from t13's settings rebuilt to the route stage.
+- ``release_1p3.rst``: the 120 MHz grade, its trials t1 to t7 and its
+  sign-off; the slack of t1 and t2 is from sign-off runs of the timing
+  checks alone, t5 was built to the ECO stage only, t7 was stopped in its
+  route stage, and t6 is the release layout, timed at 8.333 ns.
 - ``release_1p1.rst``: the release 1.1 change on the routed release 1.0
   layout (its overflow is the 283 tracks of 1.0, to which the change's
   incremental route added none, given as +0).

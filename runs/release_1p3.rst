@@ -1,0 +1,493 @@
+.. ===========================================================================
+.. release_1p3.rst : record of release 1.3, the 120 MHz grade
+.. ===========================================================================
+
+=====================
+Release 1.3 record
+=====================
+
+1. Summary
+==========
+
+Release 1.3 is a second grade of the chip whose core clock runs at 8.333 ns
+(120 MHz) on release 1.2's die, pads, bond pads and pinout, with release
+1.1's logic synthesized again at the grade's clock (specification, section
+20). The layout of the sources of commit ``0d790a4`` (t6 in section 2, the
+settings of t3 built again) is the release layout. Its final DEF has md5
+``3e0094a2`` at 8 threads, and with the flow's changes of this work releases
+1.0, 1.1 and 1.2 were built again in the working build folder to the same
+final DEFs as before (``a1f82fad``, ``222ec1d9``, ``0b126576``). The grade's
+section of the specification was reviewed before its first layout was built
+(design review, section 5).
+
+The table gives each target of the grade against release 1.2, with the run
+that measured it. "Sign-off" is ``signoff run signoff/aubisque120.toml
+--record`` on the release layout (section 7), "targets" is ``make
+layout-targets`` and "clock report" is ``make clock-report``, both run by
+``make r13-own-checks`` on the same layout.
+
+=============================================  =====================  =====================  ============
+Figure                                         Release 1.2            Release 1.3            Run
+=============================================  =====================  =====================  ============
+Core clock period                              9.708 ns               8.333 ns               sign-off
+Worst setup, every mode and corner             +1.498 ns              +0.292 ns              sign-off
+Worst hold, every mode and corner              +0.103 ns              +0.103 ns              sign-off
+Workload throughput (``qualities_per_us``)     17.115                 19.938                 sign-off
+Power on the workload (``power_mw``)           122.6 mW               142.3 mW               sign-off
+Routed wire (``wire_length_um``)               2,512,918 um           2,608,733 um           sign-off
+Static drop at the workload, VDD and VSS       0.869%, 0.968%         1.02%, 1.12%                 sign-off
+Final global-route overflow                    1 track, 1 edge        10 tracks, 10 edges    targets
+Tightest area of the final global route        94%                    96%                    targets
+Standard cells without fill and decap          33,347                 33,761                 targets
+Hold buffers                                   2,056                  2,215 (missed)         targets
+SRAM clock leads, slow corner                  0.789 to 0.997 ns      0.887 to 0.996 ns      clock report
+Clock slew at register clock pins (typical)    135.9 ps               137.0 ps                 sign-off
+Flops outside the scan chains, chain lengths   0, 722 to 732          0, 722 to 732          targets
+Spare clusters with every cell unused          103 of 103             104 of 104             targets
+Farthest flop from a wholly unused cluster     130.6 um               128.6 um               targets
+=============================================  =====================  =====================  ============
+
+Setup closes with +0.292 ns at 8.333 ns against +0.123 ns that release 1.2's
+layout gives at that period, so no RTL change was needed. The hold buffer
+target of 2,100 is missed after four attempts (section 3) and stands in
+``signoff/pending`` with its best figure and cause.
+
+2. Runs
+=======
+
+Every layout run of this work is listed, failed ones too. Each took 3 to 5
+minutes at 8 threads in the working build folder (t5 and t7 in folders of
+their own). Overflow is the global router's final figure and the tightest
+area its last report, both from the route stage's log. Setup and hold are
+from a sign-off run of the timing checks alone (``--only
+slack,clocks,electrical``) where one was made, else the flow's own figures
+on global routes at the final stage (marked g). Hold buffers are
+``scripts/hold_buffers.py`` and cells ``scripts/cell_classes.py`` on the
+final DEF.
+
+======  ===================================================  ===============================================
+Run     Setting or script changed                            Cause it answered
+======  ===================================================  ===============================================
+t1      release 1.2's settings, repair at +0.3 ns, the trim  the grade's clock; review findings H1 and H3
+        measuring late arrivals and aiming at 0.95 ns
+t2      tree aimed at 0.93 ns, trim at 0.965 ns within       t1's leads 0.04 to 0.06 ns under release 1.2's
+        0.03 ns, no port over 1.0 ns                         and 93 more hold buffers at SRAM inputs
+t3      t1's tree aim; the route stage trims the leads       t2's trim cut leads after the route stage's
+        ahead of its hold repair                             hold repair: 387 more hold buffers in the ECO
+                                                             stage
+t4      trim aimed at 0.975 ns within 0.02 ns                t3's ``u_model0`` at 0.938 ns with 189 hold
+                                                             buffers at its inputs
+t5      release 1.1's netlist synthesized at 9.708 ns, t3's  whether the grade's synthesis brings the hold
+        settings, to the ECO stage                           buffers at flop inputs
+t6      t3's settings built again                            release layout
+t7      a branch may start on a tap up to 0.1 ns later than  ``u_model0``'s branch starting at the clock
+        its lead asks                                        root; stopped, no tap changed
+======  ===================================================  ===============================================
+
+The figures of each run follow.
+
+======  ========  ========  ===========  ===========  ============  ======  ==========================
+Run     Overflow  Tightest  Setup        Hold         Hold buffers  Cells   Outcome
+======  ========  ========  ===========  ===========  ============  ======  ==========================
+1.2     1         94%       +0.123 (*)   +0.103       2,056         33,347  release 1.2 at 8.333 ns
+t1      8         96%       +0.341       +0.105       2,261         33,813  hold buffers over target
+t2      12        94%       +0.420       +0.103       2,378         33,950  overflow and hold buffers
+                                                                            over target
+t3      10        96%       +0.368 g     +0.136 g     2,215         33,761  hold buffers over target
+t4      10        96%       +0.540 g     +0.132 g     2,261         33,808  hold buffers over target
+t5      4         94%       +0.456 g     +0.166 g     2,248 (ECO)   n/r     2,143 for t3 at the ECO
+                                                                            stage
+t6      10        96%       +0.292       +0.103       2,215         33,761  release layout
+======  ========  ========  ===========  ===========  ============  ======  ==========================
+
+(*) Release 1.2's layout timed with the grade's constraints on the
+parasitics that its sign-off extracted at the slow corner (specification,
+section 20.2). "n/r" marks a figure that was not read before the folder was
+reused. t2's stage logs were overwritten by t3 before they were kept, so its
+figures are those read while it stood. t7 was stopped in its route stage,
+since its tree stage chose the same taps as t3 and would have repeated it.
+
+What each run showed:
+
+- t1 met setup at sign-off (+0.341 ns) with the mixer and the coder
+  repaired at the grade's clock, but its leads came out 0.04 to 0.06 ns
+  under release 1.2's physical leads on the model SRAMs (the trim stage left
+  branches within 0.05 ns of 0.95 ns on the late measure): 1,425 hold buffers
+  at SRAM inputs against 1,332, and 2,261 in all.
+- t2 raised the tree stage's aim so that the routed leads start higher. The
+  route stage then repaired hold at those leads, the trim stage cut five
+  branches back under 1.0 ns, and the ECO stage added 387 hold buffers for
+  the SRAM inputs that the cut left short: 2,378.
+- t3 runs the trim in the route stage too, between its setup and hold
+  repair on global routes, so that hold is repaired at the leads that the
+  trim stage then keeps (``flow/leads.tcl``, ``route_lead_trim``). The ECO
+  stage's hold buffers fell from 227 to 35, SRAM inputs to 1,298, and the
+  total to 2,215.
+- t4 aimed the trim higher to lift ``u_model0`` (189 buffers at its inputs
+  against 6 in release 1.2). SRAM inputs fell to 1,256, but the flop data
+  and scan inputs of the pin registers, which the longer leads clock later,
+  rose by 86: 2,261.
+- t5 laid out release 1.1's netlist synthesized at 9.708 ns with t3's
+  settings. At the ECO stage it had 2,248 hold buffers against t3's 2,143,
+  with more at flop data inputs, so the grade's synthesis is not their
+  cause. Its setup on global routes was +0.456 ns.
+- t7 let a branch start on a tap up to 0.1 ns later than its lead asks
+  (the leaves' delay cells making up the rest), to move ``u_model0``'s branch
+  off the clock root. Its tree stage chose the same taps as t3, because no
+  tap of the grade's tree serves half of ``u_model0``'s pin registers, so the
+  run was stopped and the setting dropped.
+
+3. Hold buffers, a missed target
+================================
+
+Four different attempts were made to bring the hold buffers under 2,100
+while every hold slack stays at +0.100 ns or more:
+
+1. Leads aimed higher at the tree stage (t2): 2,378, since the trim then
+   cut leads after the route stage's hold repair.
+2. The trim run ahead of the route stage's hold repair (t3): 2,215.
+3. A higher and narrower trim aim (t4): 2,261, the SRAM inputs' gain lost at
+   the pin registers' inputs.
+4. Release 1.2's own netlist in place of the grade's synthesis (t5): 2,248
+   at the ECO stage against 2,143 for t3.
+
+The table gives the hold buffers by the pin that they protect
+(``scripts/hold_buffers.py`` on the final DEFs).
+
+======================  ============  ============
+Place                            1.2           1.3
+======================  ============  ============
+SRAM input                     1,332         1,298
+scan input                       435           514
+flop data                        260           358
+other                             29            45
+total                          2,056         2,215
+======================  ============  ============
+
+The grade's layout takes fewer buffers at SRAM inputs than release 1.2's but
+177 more at the data and scan inputs of flops. At flops inside the SRAM
+wrappers, nearly all of them pin registers, these rose from 583 to 803, while
+those at other flops fell from 112 to 69. The leads' leaf delay cells clock
+the pin registers later than the rest of the tree, so paths into them from
+ordinary flops are short at the fast corner. The one SRAM that
+takes far more buffers than in release 1.2 is ``u_model0`` (189 against 6):
+its branch starts at the clock root, where no tap of the grade's tree serves
+half its pin registers, so that the 5% derate falls on its whole insertion
+and its lead at the fast corner is 0.41 ns against 0.50 ns for ``u_model1``
+and ``u_model2`` (section 4). The fewest of any routed run are t3's 2,215,
+which the release layout repeats. The target stands in ``signoff/pending``.
+
+4. SRAM clock leads
+===================
+
+The trim measures each lead as the clock report does, from late arrivals
+with the 5% derates on global routes at the slow corner (specification,
+section 20.10, design review H1). In the grade it runs twice: in the route
+stage on the global routes ahead of hold repair, and in the trim stage on
+the detailed-routed database. The table gives each branch's lead in ns as
+the route stage's trim reads it before and after, the trim stage after, and
+the clock report on the final layout at the slow and the fast corner.
+
+===========================  ============  ===========  ===========  ===========  ===========
+Branch                       Route before  Route after  Trim after   Report slow  Report fast
+===========================  ============  ===========  ===========  ===========  ===========
+``u_model0`` ``clk_core``    0.937 0.939   0.937 0.939  0.938 0.940  0.938 0.940  0.409 0.410
+``u_model1`` ``clk_core``    0.927 0.919   0.956 0.942  0.957 0.943  0.957 0.943  0.511 0.505
+``u_model2`` ``clk_core``    0.920 0.909   0.953 0.937  0.953 0.937  0.953 0.937  0.497 0.491
+``u_model3`` ``clk_core``    1.004 1.005   0.960 0.955  0.962 0.958  0.962 0.958  0.365 0.365
+``u_model4`` ``clk_core``    0.873 0.892   0.953 0.953  0.954 0.953  0.954 0.954  0.399 0.398
+``u_weight0`` ``clk_core``   1.002 0.987   0.979 0.966  0.980 0.968  0.980 0.968  0.420 0.415
+``u_weight1`` ``clk_core``   0.995 0.984   0.994 0.984  0.995 0.985  0.996 0.985  0.499 0.495
+``u_fifo_in`` ``clk_core``   0.973         0.972        0.974        0.974        0.416
+``u_fifo_in`` ``clk_if``     1.002         0.931        0.937        0.900        0.415
+``u_fifo_out`` ``clk_core``  1.009         0.959        0.959        0.959        0.473
+``u_fifo_out`` ``clk_if``    0.978         0.900        0.937        0.887        0.419
+===========================  ============  ===========  ===========  ===========  ===========
+
+Where a branch has two numbers, they are its A and B ports. The route
+stage's trim moved eight branches: ``u_model1``, ``u_model2`` and
+``u_model4`` up by moving a share of their leaf cells to the next delay
+cell; ``u_fifo_in``'s ``clk_if`` branch, ``u_fifo_out``'s ``clk_core``
+branch, ``u_model3`` and ``u_weight0`` down by a ``sg13g2_buf_1`` ahead of
+the last buffer, then back up by a share of their leaves; and
+``u_fifo_out``'s ``clk_if`` branch down by a ``sg13g2_buf_1``. The trim stage after
+detailed routing resized nine leaf cells of the two ``clk_if`` branches and
+found nothing else to change.
+
+The clock report's leads on the final layout are 0.887 to 0.996 ns at the
+slow corner, inside the grade's window of 0.7 to 1.0 ns, and 0.365 to 0.511
+ns at the fast corner. On the ``clk_core`` branches the trim stage and the
+report agree within 2 ps, which closes the difference of up to 0.05 ns that
+release 1.2 left (design review, G4). On the two ``clk_if`` branches the
+report reads 0.037 and 0.050 ns less than the trim stage: it counts the
+``clk_if`` registers behind the FIFOs' port inputs alone (76), while the
+trim takes every register that starts a path into the port (107), and the
+two means differ. Both leads lie inside the window.
+
+5. Timing at 8.333 ns
+=====================
+
+The first placed run (t1's placement) had a worst setup of -0.105 ns at the
+slow corner, and every one of the 30 worst ``clk_core`` endpoints that its
+report lists was a read capture register at an SRAM's output, since
+placement times ideal clocks and the
+SRAM clock lead exists only once the tree is built. Every other path met
+timing at placement. The flow repairs at the grade's clock from placement
+on, with the repair aiming at +0.3 ns, and t1 already closed every class at
+sign-off.
+
+The table gives the worst setup endpoint of each class in the ``func`` mode,
+where all of them sit at the slow corner: in release 1.2 at 9.708 ns, the
+same layout at 8.333 ns (its slack less 1.375 ns, which a timing run of that
+layout with the grade's constraints confirmed, specification section 20.2),
+and the grade's release layout (``release_1p3_endpoints.rst``, sections 1
+and 2).
+
+====================  ===========  ===========  ===========  ============================================
+Class                 1.2, 9.708   1.2, 8.333   1.3, 8.333   Worst endpoint of release 1.3
+====================  ===========  ===========  ===========  ============================================
+update (stage 5)      +1.559       +0.184       +0.292       ``p_mix[2]`` into ``write_pin[7]``
+SRAM read             +1.870       +0.495       +0.387       ``u_model4`` ``B_DOUT[17]`` into ``b_dout``
+product sum           +1.498       +0.123       +0.468       ``stretch_select[0][2]`` into ``dot[24]``
+(stage 3)
+coder range update    +1.602       +0.227       +0.608       ``range[3]`` into ``low[20]``
+mixer loop, other     +1.885       +0.510       +0.807       ``dot[15]`` into ``p8[0]``
+register              +2.235       +0.860       +0.921       ``counter_select[49]`` into ``word_updated``
+crossing              +2.163       +0.788       +1.030       ``u_fifo_in`` ``A_DOUT[2]`` into ``bist_dout``
+BIST                  +1.799       +0.424       +1.052       ``mbist_bus[83]`` into ``u_model4.a_din_q``
+====================  ===========  ===========  ===========  ============================================
+
+The ``bist`` mode gives the same figures, since it times the functional
+paths as well. No endpoint of any class is under +0.200 ns, and 11 are under
++0.500 ns (6 update, 4 product sum, 1 SRAM read), against 119 in release
+1.2's layout at 8.333 ns. The shift mode's worst setup is +1.903 ns at the
+slow corner, an output port path bounded at the core period.
+
+The SRAM read and the coder were named as the bounds of any faster grade
+(specification, section 20.4). The worst read, ``u_model4``'s port B, went
+from +0.495 ns on release 1.2's layout at 8.333 ns to +0.387 ns, at a lead
+of 0.954 ns against 0.942 ns there. The difference lies in the read's own
+path to ``b_dout[17]`` and that register's clock, which this record did not
+trace further. The coder's range update went from +0.227 ns to +0.608 ns,
+now through ``range[3]`` into ``low[20]``, after synthesis at 8.333 ns and
+repair at +0.3 ns. On the grade's layout the update would reach zero slack
+at about 8.04 ns, the read at about 7.95 ns and the coder at about 7.73 ns
+(each slack taken off 8.333 ns, estimates that hold the layout fixed), so
+the mixer's update now binds first.
+
+Hold stays at +0.103 ns over every mode and corner, at SRAM inputs at the
+fast corner (``u_model2.b_din_q[26]`` into ``B_DIN[26]``), after the last
+round on extracted parasitics delayed 72 endpoints. The 20 worst setup and
+hold endpoints of each mode are in ``release_1p3_endpoints.rst``, sections 3
+and 4.
+
+6. Release 1.2 against the grade
+================================
+
+Setup and hold by mode and corner, and the power check's groups, come
+from release 1.2's recorded run and the grade's release run
+(``scripts/signoff_compare.py``). Release 1.2's setup is at 9.708 ns and
+the grade's at 8.333 ns.
+
+=====  ======  =========  =========  ========  ========
+Mode   Corner  Setup 1.2  Setup 1.3  Hold 1.2  Hold 1.3
+=====  ======  =========  =========  ========  ========
+func   slow    +1.498     +0.292     +0.138    +0.108  
+func   typ     +3.593     +2.813     +0.126    +0.114  
+func   fast    +3.970     +3.241     +0.103    +0.103  
+shift  slow    +2.700     +1.903     +0.358    +0.395  
+shift  typ     +5.775     +4.438     +0.229    +0.231  
+shift  fast    +7.024     +5.693     +0.106    +0.122  
+bist   slow    +1.498     +0.292     +0.138    +0.108  
+bist   typ     +3.593     +2.813     +0.126    +0.114  
+bist   fast    +3.970     +3.241     +0.103    +0.103  
+=====  ======  =========  =========  ========  ========
+
+Power by the power check's own groups, in mW:
+
+=============  =======  =======  =======
+Group (mW)     1.2      1.3      Change 
+=============  =======  =======  =======
+clock          11.946   13.651   +1.706 
+sequential     30.104   34.890   +4.786 
+combinational  7.775    8.930    +1.156 
+macro          69.040   80.466   +11.426
+pad            3.736    4.343    +0.607 
+internal       106.286  121.868  +15.582
+switching      16.180   20.280   +4.100 
+leakage        0.133    0.133    -0.000 
+total          122.600  142.281  +19.681
+=============  =======  =======  =======
+
+Power by cell class is ``scripts/wire_classes.py power`` on the final DEFs
+and the power checks' ``instances.tsv``, in mW:
+
+=========================  ============  ============
+Class                               1.2           1.3
+=========================  ============  ============
+clock tree                       11.946        13.651
+flops                            29.665        34.392
+lockup latches                    0.019         0.021
+logic                             5.693         6.706
+repair buffers                    1.654         1.672
+hold buffers                      0.307         0.432
+scan-enable tree                  0.000         0.000
+tie cells                         0.000         0.000
+spare cells                       0.419         0.476
+antenna diodes                    0.000         0.000
+SRAMs                            69.040        80.466
+placeholder                       0.000         0.000
+pads                              3.736         4.343
+fill and decap                    0.121         0.121
+clock tree, SRAM branches         4.191         5.463
+total                           122.600       142.281
+=========================  ============  ============
+
+The grade draws 142.3 mW on the workload against 142.4 mW estimated in the
+specification (section 20.9). The SRAMs (+11.4 mW), the flops (+4.7 mW) and
+the clock tree (+1.7 mW, of which the SRAM branches +1.3 mW) scale with the
+clock; logic rose by 1.0 mW and the hold buffers by 0.13 mW.
+
+The static drop on each rail at the workload's power, and scaled by 1.25 to
+the specification's load, from the ir check:
+
+====  ====================  ====================  ====================
+Rail  1.2                   1.3                   1.3 at 1.25 times
+====  ====================  ====================  ====================
+VDD   0.869% (10.4 mV)      1.02% (12.2 mV)       1.27% (15.3 mV)
+VSS   0.968% (11.6 mV)      1.12% (13.4 mV)       1.40% (16.8 mV)
+====  ====================  ====================  ====================
+
+Both rails stay under the locked 1.6% at the workload's power (2% at 1.25
+times it). The drop at 1.25 times is the measured drop scaled, not a run of
+its own.
+
+Cells by class is ``scripts/cell_classes.py`` on the final DEFs:
+
+================  ============  ============
+Class                      1.2           1.3
+================  ============  ============
+logic                   16,439        16,630
+flops                    5,794         5,794
+clock tree               1,803         2,083
+hold buffers             2,056         2,215
+repair buffers           4,791         4,551
+tie cells                  596           596
+antenna diodes             236           244
+spare cells                618           624
+lockup latches              18            18
+scan-enable tree           996         1,006
+total                   33,347        33,761
+================  ============  ============
+
+The grade has 414 more cells than release 1.2: 191 logic, 280 clock tree
+(the tree builder's own buffers 1,164 against 969, the branches' leaf delay
+cells 879 against 796) and 159 hold buffers, with 240 fewer repair buffers.
+The hold buffers by place are in section 3.
+
+Wire by class is ``scripts/wire_classes.py wires`` on the final DEFs, in um:
+
+=========================  ============  ============
+Class                               1.2           1.3
+=========================  ============  ============
+clock tree                      160,047       161,186
+scan chain                      106,877       110,189
+SRAM pins                       155,078       159,000
+spare and tie                    19,988        21,668
+pads                             42,374        41,015
+signal                        2,032,825     2,119,945
+clock tree, SRAM branches        65,951        61,424
+scan chain, enable tree          91,551        91,596
+pads, special wiring              4,270         4,270
+nets with hold buffers          127,154       156,697
+nets with antenna diodes         43,921        45,860
+nets with repair buffers      1,387,835     1,428,232
+total                         2,517,188     2,613,003
+router total                  2,512,918     2,608,733
+=========================  ============  ============
+
+The grade has 95,815 um more wire, 87 mm of it signal wire, most in
+``u_coder`` (+31.5 mm), ``u_weight1`` (+15.6 mm), ``u_bank`` (+13.8 mm),
+``u_model0`` (+13.7 mm) and ``u_mixer`` (+12.5 mm), and 29.5 mm on the
+nets of hold buffers.
+
+7. Sign-off
+===========
+
+The recorded run, ``signoff run signoff/aubisque120.toml --record`` on the
+release layout, wrote its 14 figures to ``runs/signoff.csv`` but ended in
+SIGNOFF FAIL on one check::
+
+    FAIL  faults       0 of 1 items passed, 714 s
+        fail model_wen_stuck: no item of bench:run/test=mbist,seed=10 went from pass to fail
+        (fail run/test=workload,seed=1,period_ns=8.333: BENCH FAIL workload at 5414.8 ns ...)
+
+The planted fault (a write enable stuck in the model SRAMs' wrapper) was
+caught, but by a run whose name the fault's entry did not give: the grade's
+bench runs carry ``+period_ns=8.333`` and their names with it. The fault's
+entry moved from the shared configuration into the 103 MHz releases' modes
+file, and the grade's configuration names its own run
+(``bench:run/test=mbist,seed=10,period_ns=8.333``). Every other check
+passed, with these figures::
+
+    figures: bench_qualities_per_us=19.938 synth_cells=23546 cell_area_um2=6.4082e+05
+    wire_length_um=2.6087e+06 power_mw=142.28 period_ns=8.333 setup_slack_ns=0.29183
+    hold_slack_ns=0.10331 timed_endpoints=47071 exceptions=24 excepted_endpoints=7501 max_delays_ns=8.333
+
+``signoff run signoff/aubisque120.toml --release`` on the same layout then
+gave::
+
+    PASS  faults       1 of 1 items passed
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS aubisque120: 32 passed; not applicable: rebuilt, levels
+
+Other runs on the release layout:
+
+- The kit's extra DRC rules (``signoff run signoff/aubisque_extra.toml -D
+  layout=r13/layout --only drc``): PASS, 863 rules with density and 0
+  markers, in 2,746 s.
+- ``make r13-own-checks``: every check passed, the layout targets with the
+  hold buffer target open (``layout_targets: passed, 1 open``); scan shift
+  through all eight chains on the final netlist, reset from X, spares
+  (128.6 um), decap, layers, clock report at slow and fast, keep-out and
+  floorplan (utilization 50.2%).
+- ``make r13-views``: PASS, 16 views and 24 read-backs. The SDC views give
+  ``clk_core`` at 8.333 ns, the simulation netlist ran the bench's ``apb``
+  case (seed 9) at 8.333 ns to BENCH PASS, and the LVS netlist
+  (189,883 instances) equals the database of the grade's sign-off.
+- The strict antenna deck (``make r13-antenna-strict``): a first run was
+  stopped after 28 minutes to keep the machine's memory for the clean
+  build's sign-offs (section 8); its second run is given below.
+
+8. make signoff and CI
+======================
+
+``make signoff`` from a clean clone of ``f391b6f`` with an emptied build
+folder and an empty ``HOME`` was started at 16:47 and was still running when
+this record was first written.
+
+9. Not done or open
+===================
+
+Open at release 1.3:
+
+- The hold buffer target: 2,215 against at most 2,100 after four attempts
+  (section 3), in ``signoff/pending``.
+- ``u_model0``'s branch starts at the clock root, since no tap of the
+  grade's tree serves half its pin registers, and its SRAM inputs take 189
+  hold buffers. The tree stage's tap rule was not changed for it (t7 showed
+  that a later tap within 0.1 ns is not the cause).
+- On the two ``clk_if`` branches the trim stage and the clock report count
+  different pin registers and differ by 0.037 and 0.050 ns (section 4).
+- The worst SRAM read fell from +0.495 ns on release 1.2's layout at 8.333
+  ns to +0.387 ns at about the same lead; its cause was not traced.
+- The zero-slack periods of section 5 are estimates that hold the layout
+  fixed; no layout was built at another period.
+- The grade's registers read as release 1.2's (``CONFIG`` 0x15), so
+  software cannot tell the grades apart from the chip.
+- Every item open at release 1.2 stays open, except the trim stage's
+  measure of the lead on the ``clk_core`` branches (design review, G4),
+  which the grade closes.
+
+Not run: a sign-off of the grade at any other period, and the kit's extra
+DRC rules and the strict antenna deck on the layouts of t1 to t5.
