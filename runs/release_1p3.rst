@@ -35,13 +35,13 @@ Worst hold, every mode and corner              +0.103 ns              +0.103 ns 
 Workload throughput (``qualities_per_us``)     17.115                 19.938                 sign-off
 Power on the workload (``power_mw``)           122.6 mW               142.3 mW               sign-off
 Routed wire (``wire_length_um``)               2,512,918 um           2,608,733 um           sign-off
-Static drop at the workload, VDD and VSS       0.869%, 0.968%         1.02%, 1.12%                 sign-off
+Static drop at the workload, VDD and VSS       0.869%, 0.968%         1.02%, 1.12%           sign-off
 Final global-route overflow                    1 track, 1 edge        10 tracks, 10 edges    targets
 Tightest area of the final global route        94%                    96%                    targets
 Standard cells without fill and decap          33,347                 33,761                 targets
 Hold buffers                                   2,056                  2,215 (missed)         targets
 SRAM clock leads, slow corner                  0.789 to 0.997 ns      0.887 to 0.996 ns      clock report
-Clock slew at register clock pins (typical)    135.9 ps               137.0 ps                 sign-off
+Clock slew at register clock pins (typical)    135.9 ps               137.0 ps               sign-off
 Flops outside the scan chains, chain lengths   0, 722 to 732          0, 722 to 732          targets
 Spare clusters with every cell unused          103 of 103             104 of 104             targets
 Farthest flop from a wholly unused cluster     130.6 um               128.6 um               targets
