@@ -455,16 +455,43 @@ Other runs on the release layout:
   ``clk_core`` at 8.333 ns, the simulation netlist ran the bench's ``apb``
   case (seed 9) at 8.333 ns to BENCH PASS, and the LVS netlist
   (189,883 instances) equals the database of the grade's sign-off.
-- The strict antenna deck (``make r13-antenna-strict``): a first run was
-  stopped after 28 minutes to keep the machine's memory for the clean
-  build's sign-offs (section 8); its second run is given below.
+- The strict antenna deck (``make r13-antenna-strict``): ANTENNA PASS, 0
+  markers over a ratio of 220 and 0 between 200 and 220, in 2,364 s. A
+  first run was stopped after 28 minutes to keep the machine's memory for
+  the clean build's sign-offs (section 8), and the second ran to its end.
 
 8. make signoff and CI
 ======================
 
-``make signoff`` from a clean clone of ``f391b6f`` with an emptied build
-folder and an empty ``HOME`` was started at 16:47 and was still running when
-this record was first written.
+``make signoff`` ran from a clean clone of ``f391b6f`` (the flow and
+configurations of the release layout) in a new build folder, with an empty
+``HOME``. It exited 0 in 7,533 s (2 h 05 min), with the four layouts and
+their GDS done in 23 minutes::
+
+    signoff: started 16:47:12
+    signoff: layouts done 17:10:31
+    SIGNOFF PASS aubisque: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS aubisque-eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS aubisque-r12: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS aubisque120: 32 passed; not applicable: rebuilt, levels
+    signoff: finished 18:52:45
+    make signoff: exit 0 in 7533 s
+
+It gave the four final DEFs of the working build: ``a1f82fad`` (1.0),
+``222ec1d9`` (1.1), ``0b126576`` (1.2) and ``3e0094a2`` (1.3), and the own
+checks of all four layouts passed, the hold buffer targets of 1.2 and 1.3
+printed open (``layout_targets: passed, 1 open``). The run was not alone on
+the machine: the grade's ``--release`` sign-off, the extra DRC rules, the
+hand-off views and the strict antenna deck ran beside it, so its wall time
+is longer than the machine alone would take (release 1.2's three releases
+took 68 minutes alone). Memory reached 41 of 47 GB while three sign-offs and
+the antenna deck ran together, and the antenna deck was stopped then.
+
+``make ci`` (through ``.ci/run``) passed from a clean clone of ``fe196df``
+in a new build folder with an empty ``HOME``, on a machine otherwise idle,
+in 897 s. It runs the grade through placement in place of release 1.2
+(with both, a first timing took 1,329 s), and the grade's bench, whose
+build alone takes six minutes, beside the other function sign-offs.
 
 9. Not done or open
 ===================
