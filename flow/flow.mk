@@ -134,6 +134,17 @@ $(LAYOUT_DIR)/aubisque_placed.png: $(LAYOUT_DIR)/3_place.def flow/picture.tcl fl
 $(LAYOUT_DIR)/aubisque_final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl flow/setup.tcl
 	$(call run_stage,DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER),flow/picture.tcl,picture_final)
 
+# ---- SRAM branch taps --------------------------------------------------------
+
+# The taps that the tree stage weighs for each SRAM clock branch, from the
+# database that the stage starts from; the run stops ahead of placement and
+# writes no database.
+.PHONY: branch-taps
+branch-taps: $(LAYOUT_DIR)/3_spares.odb
+	@$(LAYOUT_ENV) $(PNR) -exit scripts/branch_taps.tcl > $(LAYOUT_DIR)/branch_taps.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/branch_taps.log; exit 1; }
+	@grep -E '^(branch_taps|cts):' $(LAYOUT_DIR)/branch_taps.log
+
 # ---- floorplan check -------------------------------------------------------
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --flow flow --pads $(LAYOUT_PADS) \

@@ -30,6 +30,11 @@ r12-layout: $(ECO_SYNTH)
 r12-gds: r12-layout
 	$(R12_MAKE) gds
 
+# The taps that the tree stage weighed for each SRAM branch of release 1.2
+.PHONY: r12-branch-taps
+r12-branch-taps:
+	$(R12_MAKE) branch-taps
+
 # ---- checks -------------------------------------------------------------------
 
 # The own checks of release 1.0, the floorplan check and the layout targets,

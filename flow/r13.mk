@@ -54,6 +54,11 @@ r13-layout: $(R13_SYNTH) $(R13_DESIGN)
 r13-gds: r13-layout
 	$(R13_MAKE) gds
 
+# The taps that the tree stage weighed for each SRAM branch of the grade
+.PHONY: r13-branch-taps
+r13-branch-taps:
+	$(R13_MAKE) branch-taps
+
 # ---- checks -------------------------------------------------------------------
 
 # As for release 1.2, with the grade's own cell and hold-buffer targets. The
@@ -69,6 +74,22 @@ R13_CHECK_VARS = OWN_DIR=$(R13_OWN_DIR) FINAL_DEF=$(R13_LAYOUT_DIR)/final.def \
                  CLOCK_LIMITS_slow="$(R13_CLOCK_LIMITS)"
 R13_TARGETS    = TARGETS_DIR=$(R13_LAYOUT_DIR) TARGETS_OUT=$(R13_OWN_DIR)/targets TARGETS_RELEASE=r13 \
                  TARGETS_HOLD_MAX=2100 TARGETS_CELLS_MAX=35000
+
+# The worst hold path into each SRAM's data inputs at the fast corner, and
+# one given path (FROM, TO) at either corner, on the grade's final layout with
+# the parasitics that its sign-off extracted at that corner
+R13_PATHS_CORNER ?= fast
+R13_PATHS_SPEF_fast = build/signoff/aubisque120/parasitics/fast_1p32V_m40C.spef
+R13_PATHS_SPEF_slow = build/signoff/aubisque120/parasitics/slow_1p08V_125C.spef
+
+.PHONY: r13-sram-hold-paths
+r13-sram-hold-paths:
+	@mkdir -p $(R13_OWN_DIR)
+	CORE_PERIOD=$(R13_PERIOD) DB=$(R13_LAYOUT_DIR)/final.odb LIBERTY="$(CLOCK_LIBS_$(R13_PATHS_CORNER))" \
+	    SDC=constraints/func.sdc SPEF=$(R13_PATHS_SPEF_$(R13_PATHS_CORNER)) \
+	    timeout 600 $(PNR) -exit scripts/sram_hold_paths.tcl > $(R13_OWN_DIR)/sram_hold_paths_$(R13_PATHS_CORNER).rpt 2>&1 \
+	    || { tail -n 5 $(R13_OWN_DIR)/sram_hold_paths_$(R13_PATHS_CORNER).rpt; exit 1; }
+	@echo "r13-sram-hold-paths: $(R13_OWN_DIR)/sram_hold_paths_$(R13_PATHS_CORNER).rpt"
 
 .PHONY: r13-own-checks r13-check-floorplan signoff-r13 signoff-function-r13
 

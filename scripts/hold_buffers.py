@@ -31,7 +31,25 @@ def place_of(masters, pin_of_load):
     return "other"
 
 
-def count(path):
+def sram_of(inst):
+    """The wrapper an SRAM instance sits in, such as u_model0"""
+    parts = [part for part in inst.replace("\\", "").split(".") if part.startswith("u_")]
+    return parts[1] if len(parts) > 1 else parts[0] if parts else inst
+
+
+def leaf_cells(path):
+    """Delay cells on the pin registers' clock leaves of each SRAM's branches,
+    by master, such as {"u_model0": {"dlygate4sd1_1": 81}}"""
+    masters, _ = read_def(path)
+    cells = collections.defaultdict(collections.Counter)
+    for inst, master in masters.items():
+        found = re.match(r"(u_[a-z0-9_]+?)_clk_[a-z]+_branch_late", inst)
+        if found:
+            cells[found.group(1)][master.replace("sg13g2_", "")] += 1
+    return cells
+
+
+def count(path, by_sram=False):
     masters, pins = read_def(path)
     loads_of = collections.defaultdict(list)
     for net, members in pins.items():
@@ -44,6 +62,7 @@ def count(path):
             continue
         # Follow the chain of hold buffers down to the pins that it feeds
         places = set()
+        srams = set()
         queue, seen = [inst], set()
         while queue:
             cell = queue.pop()
@@ -55,19 +74,37 @@ def count(path):
                     queue.append(load)
                 else:
                     places.add(place_of(masters, (load, pin)))
+                    if place_of(masters, (load, pin)) == "SRAM input":
+                        srams.add(sram_of(load))
         if not places:
             sys.exit(f"hold_buffers: {path}: {inst} drives nothing")
-        counts[min(places, key=PLACES.index)] += 1
+        place = min(places, key=PLACES.index)
+        if not by_sram:
+            counts[place] += 1
+        elif place == "SRAM input":
+            counts[min(srams)] += 1
     return counts
 
 
 def main():
     parser = argparse.ArgumentParser(description="Count hold buffers by the pin that they protect.")
+    parser.add_argument("--by-sram", action="store_true",
+                        help="count the buffers at SRAM inputs by the SRAM's wrapper")
+    parser.add_argument("--leaves", action="store_true",
+                        help="with --by-sram, list the delay cells on the pin registers' clock leaves")
     parser.add_argument("defs", nargs="+", help="LABEL=FILE.def")
     args = parser.parse_args()
-    tables = [(label, count(path)) for label, path in (item.split("=", 1) for item in args.defs)]
-    print(f"{'Place':<14}" + "".join(f"{label:>12}" for label, _ in tables))
-    for place in PLACES:
+    if args.leaves:
+        if not args.by_sram:
+            sys.exit("hold_buffers: --leaves needs --by-sram")
+        for label, path in (item.split("=", 1) for item in args.defs):
+            print(f"Leaf delay cells, {label}")
+            for sram, masters in sorted(leaf_cells(path).items()):
+                print(f"  {sram:<12} " + ", ".join(f"{n} {m}" for m, n in sorted(masters.items())))
+    tables = [(label, count(path, args.by_sram)) for label, path in (item.split("=", 1) for item in args.defs)]
+    rows = sorted(set().union(*(counts for _, counts in tables))) if args.by_sram else PLACES
+    print(f"{'SRAM' if args.by_sram else 'Place':<14}" + "".join(f"{label:>12}" for label, _ in tables))
+    for place in rows:
         print(f"{place:<14}" + "".join(f"{counts[place]:>12,}" for _, counts in tables))
     print(f"{'total':<14}" + "".join(f"{sum(counts.values()):>12,}" for _, counts in tables))
 
