@@ -133,9 +133,10 @@ What each run showed:
   cause. Its setup on global routes was +0.456 ns.
 - t7 let a branch start on a tap up to 0.1 ns later than its lead asks
   (the leaves' delay cells making up the rest), to move ``u_model0``'s branch
-  off the clock root. Its tree stage chose the same taps as t3, because no
-  tap of the grade's tree serves half of ``u_model0``'s pin registers, so the
-  run was stopped and the setting dropped.
+  off the clock root. Its tree stage chose the same taps as t3, because
+  ``u_model0``'s second-level tap misses its wanted start by 0.135 ns on the
+  stage's estimate, more than the 0.1 ns allowed (section 3), so the run was
+  stopped and the setting dropped.
 
 3. Hold buffers, a missed target
 ================================
@@ -169,13 +170,93 @@ The grade's layout takes fewer buffers at SRAM inputs than release 1.2's but
 wrappers, nearly all of them pin registers, these rose from 583 to 803, while
 those at other flops fell from 112 to 69. The leads' leaf delay cells clock
 the pin registers later than the rest of the tree, so paths into them from
-ordinary flops are short at the fast corner. The one SRAM that
-takes far more buffers than in release 1.2 is ``u_model0`` (189 against 6):
-its branch starts at the clock root, where no tap of the grade's tree serves
-half its pin registers, so that the 5% derate falls on its whole insertion
-and its lead at the fast corner is 0.41 ns against 0.50 ns for ``u_model1``
-and ``u_model2`` (section 4). The fewest of any routed run are t3's 2,215,
-which the release layout repeats. The target stands in ``signoff/pending``.
+ordinary flops are short at the fast corner. The fewest of any routed run
+are t3's 2,215, which the release layout repeats. The target stands in
+``signoff/pending``.
+
+The buffers at SRAM inputs follow each branch's lead at the fast corner.
+The table gives, for each SRAM, the tap that its ``clk_core`` branch starts
+on (``make r12-branch-taps`` and ``make r13-branch-taps``, which run the tree
+stage's script on the placed database of each release and print the taps
+that it weighs, section 3.1), the delay cells on its pin registers' clock
+leaves in the grade and the buffers at its inputs
+(``scripts/hold_buffers.py --by-sram --leaves`` on the final DEFs), and its
+lead at the fast corner from the clock report of the grade (section 4, the
+A port where there are two; the FIFOs' figures count both their branches'
+buffers and leaves).
+
+==============  ===========  ===========  ================================  ============  ==========  ==========
+SRAM            Start, 1.2   Start, 1.3   Leaf delay cells, 1.3             Lead, fast    Buffers     Buffers
+                                                                            1.3 (ns)      1.2         1.3
+==============  ===========  ===========  ================================  ============  ==========  ==========
+``u_model0``    level 2      root         81 dlygate4sd1                    0.409         6           189
+``u_model1``    level 2      level 2      46 buf_1, 38 dlygate4sd1          0.511         75          10
+``u_model2``    level 2      level 2      41 buf_1, 49 dlygate4sd1          0.497         19          24
+``u_model3``    root         root         68 dlygate4sd2, 98 dlygate4sd3    0.365         238         291
+``u_model4``    root         root         1 dlygate4sd2, 86 dlygate4sd3     0.399         218         197
+``u_weight0``   root         root         35 dlygate4sd2, 45 dlygate4sd3    0.420         182         170
+``u_weight1``   root         root         64 buf_1, 22 dlygate4sd1          0.499         203         54
+``u_fifo_in``   root         root         30 dlygate4sd1, 85 dlygate4sd3    0.416         271         203
+``u_fifo_out``  root         root         31 dlygate4sd2, 59 dlygate4sd3    0.473         120         160
+==============  ===========  ===========  ================================  ============  ==========  ==========
+
+Branches whose fast lead is 0.49 ns or more take 10 to 54 buffers; those
+at 0.48 ns or less take 160 to 291. All the slow-corner leads lie between
+0.94 and 1.0 ns, so the difference is in how the two clock paths scale
+between the corners. ``make r13-sram-hold-paths`` reports the worst hold
+path into each SRAM's data inputs at the fast corner, and one given path at
+either corner, on the release layout with the parasitics of the grade's
+sign-off. Two paths were read at both corners:
+
+================================  ======================  ======================
+Path (register into SRAM pin)     ``u_model3``            ``u_model1``
+                                  ``bist_data_q[4]``      ``b_din_q[23]``
+                                  into ``B_BIST_DIN[4]``  into ``B_DIN[23]``
+================================  ======================  ======================
+Branch start                      root                    level 2
+Register clock after the split,   2.032 / 0.929           1.164 / 0.551
+slow / fast (ns)
+of which leaf delay cells         0.838 / 0.362           0.124 / 0.052
+SRAM clock after the split,       1.353 / 0.647           0.471 / 0.192
+slow / fast (ns)
+Lead on the path, slow / fast     0.583 / 0.245 (0.42)    0.576 / 0.315 (0.55)
+(ns, fast share)
+Hold slack at the fast corner     +0.156 ns, 2 buffers    +0.112 ns, 1 buffer
+================================  ======================  ======================
+
+The split is where the two clock paths part: the pad's output for a branch
+at the root, the second-level net for one there. The arrivals are those of
+the hold check, early on the register's side and late on the SRAM's, so the
+lead on a path is below the branch's mean lead of section 4. On
+``u_model3``'s path both clock paths run about 2 and 1.35 ns beyond the
+split at the slow corner, and the lead is their small difference: the leaf
+delay cells keep 0.43 of their slow delay at the fast corner, the tree's
+buffers 0.47 and the long branch 0.48, so the lead keeps only 0.42 of its
+slow value. On ``u_model1``'s path the split is later, the leaf takes a
+buffer instead of delay cells, and the short branch keeps 0.41 of its slow
+delay, so the lead keeps 0.55. Only these two paths were read at both
+corners; the other branches' paths were not, so the share of each cause in
+them is not measured.
+
+3.1 ``u_model0``
+----------------
+
+``u_model0``'s pin registers all lie below the tree's second-level net
+(``clknet_2_0_0``), in release 1.2 as in the grade, and release 1.2's
+branch started there. The tree stage takes a tap only if its arrival plus
+an allowance for the branch's length (0.15 ns, and 0.15 ns more for each
+whole 700 um step) lies before the branch's wanted start. In the grade that net's driver lies
+1,426 um from the SRAM's clock pin, against 1,327 um in release 1.2, past
+two steps, so the allowance rose from 0.30 to 0.45 ns, and 0.677 + 0.45 =
+1.127 ns missed the wanted start of 0.992 ns; with 0.30 ns it would have
+fitted. The branch therefore starts at the root, 0.436 ns, as for the other
+root branches, and its fast lead fell to 0.409 ns with 189 buffers at its
+inputs. t7 allowed a tap to miss by 0.1 ns, short of the 0.135 ns here.
+Moving the tree's second-level driver, or an allowance that follows the
+distance rather than whole steps, was not tried, and whether the branch
+from there would then lead by enough is not known: the same tap gave
+``u_weight1``, 1,037 um away, a lead of 0.557 ns in the tree stage, which
+moved it back to the root.
 
 4. SRAM clock leads
 ===================
@@ -500,10 +581,13 @@ Open at release 1.3:
 
 - The hold buffer target: 2,215 against at most 2,100 after four attempts
   (section 3), in ``signoff/pending``.
-- ``u_model0``'s branch starts at the clock root, since no tap of the
-  grade's tree serves half its pin registers, and its SRAM inputs take 189
-  hold buffers. The tree stage's tap rule was not changed for it (t7 showed
-  that a later tap within 0.1 ns is not the cause).
+- ``u_model0``'s branch starts at the clock root, since the tree stage's
+  allowance for the 1,426 um from its second-level tap puts that tap 0.135
+  ns past the branch's wanted start (section 3.1), and its SRAM inputs take
+  189 hold buffers against 6 in release 1.2.
+- The hold buffers at SRAM inputs follow the branches' leads at the fast
+  corner, which are lowest for branches that start at the root and run far
+  (section 3); two paths were read at both corners, the others were not.
 - On the two ``clk_if`` branches the trim stage and the clock report count
   different pin registers and differ by 0.037 and 0.050 ns (section 4).
 - The worst SRAM read fell from +0.495 ns on release 1.2's layout at 8.333
