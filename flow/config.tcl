@@ -53,6 +53,14 @@ set sram_clock_lead   0.7
 set sram_clock_buffer sg13g2_buf_4
 set sram_branch_step  700.0
 set sram_branch_cell  sg13g2_buf_16
+# A branch may start on a tap whose arrival and length allowance lie up to
+# this far past its wanted start; the tree stage then measures the lead and
+# moves to an earlier tap where it falls short by more than the shortfall
+set sram_tap_margin   0.0
+set sram_tap_shortfall 0.25
+# Branches on one tap share its buffer (1), or each gets a buffer of its own
+# (0), so that a later branch does not load the ones before it
+set sram_tap_shared   1
 # A branch's short lead is made up on its pin registers' leaves: in release
 # 1.0 a buffer a leaf and a try, with a delay cell behind it for more than
 # 0.15 ns ("buffer"), or one delay cell a leaf, resized by later tries ("delay")

@@ -249,20 +249,21 @@ proc clock_chain {inst} {
 # falls only on the lead itself. Taps are nets in the pad's own phase above
 # half the pin registers or more, and the one within reach that shares the
 # most clock path with them is tried first. A branch that then leads by
-# a quarter nanosecond too little moves to the next earlier tap, down to
-# the pad, where clk_if's FIFO ports start; a smaller shortfall is made up
+# more than sram_tap_shortfall too little (a quarter nanosecond unless a
+# release sets it) moves to the next earlier tap, down to the pad, where
+# clk_if's FIFO ports start; a smaller shortfall is made up
 # below by delaying the pin registers' leaves, which costs a buffer a leaf
 # where the pad's branch would cost hold buffers on most SRAM pins.
 set step_delay     0.15
 set tap_share      0.5
 set lead_tolerance 0.05
-set late_reach     0.25
 
 # Net that a branch hangs on for a tap: a buffer beside the tree's driver,
-# or at the pad a root buffer shared by up to seven branches. Either keeps
-# the branches' wires off the clock's own net.
-proc tap_net {clock net} {
-  global tap_nets root_count current_root clock_root
+# shared by the branches on that tap unless sram_tap_shared is 0, or at the
+# pad a root buffer shared by up to seven branches. Either keeps the
+# branches' wires off the clock's own net.
+proc tap_net {clock net {branch ""}} {
+  global tap_nets root_count current_root clock_root sram_tap_shared
   if {$net eq $clock_root($clock)} {
     if {![info exists root_count($clock)] || $root_count($clock) == 7} {
       set name ${clock}_sram_root[llength [array names current_root $clock,*]]
@@ -277,8 +278,12 @@ proc tap_net {clock net} {
     return $current_root($clock)
   }
   set key [$net getName]
+  if {!$sram_tap_shared} {
+    append key /$branch
+  }
   if {![info exists tap_nets($key)]} {
-    set name ${clock}_sram_tap[array size tap_nets]
+    set name ${clock}_sram_tap$::tap_count
+    incr ::tap_count
     set cell [add_cell sg13g2_buf_8 $name {*}[iterm_xy [net_driver $net]]]
     [$cell findITerm A] connect $net
     set tap_nets($key) [add_clock_net $name]
@@ -287,6 +292,20 @@ proc tap_net {clock net} {
   return $tap_nets($key)
 }
 
+# A tap buffer of a branch's own that the branch has left drives nothing
+proc drop_unused_tap {net} {
+  global tap_nets
+  if {[llength [$net getITerms]] > 1} return
+  foreach key [array names tap_nets] {
+    if {$tap_nets($key) eq $net} {
+      unset tap_nets($key)
+    }
+  }
+  odb::dbInst_destroy [[net_driver $net] getInst]
+  odb::dbNet_destroy $net
+}
+
+set tap_count 0
 set built {}
 foreach branch $branches {
   lassign $branch sram clock pins registers
@@ -332,23 +351,25 @@ foreach branch $branches {
   foreach tap $taps {
     lassign $tap net at reach
     set gain [expr {[dict get $served [$net getName]] * $at}]
-    if {$at + $reach <= $wanted && $gain > $shared} {
+    if {$at + $reach <= $wanted + $sram_tap_margin && $gain > $shared} {
       set choice $index
       set shared $gain
     }
     incr index
   }
 
-  set hang   [tap_net $clock [lindex $taps $choice 0]]
+  set hang   [tap_net $clock [lindex $taps $choice 0] $name]
   set buffer [build_branch $hang [iterm_xy [net_driver $hang]] $name $sram $pins]
   set first  [expr {[$block findInst ${name}_1] ne "NULL" ? [$block findInst ${name}_1] : $buffer}]
   estimate_parasitics -placement
-  while {$choice > 0 && [set lead [branch_lead $sram $pins $registers]] < $sram_clock_lead - $late_reach} {
+  while {$choice > 0 && [set lead [branch_lead $sram $pins $registers]] < $sram_clock_lead - $sram_tap_shortfall} {
     puts [format "cts: %s leads by %.3f ns from %s, which is too late" $name $lead [[lindex $taps $choice 0] getName]]
     incr choice -1
     set input [$first findITerm A]
+    set left  [$input getNet]
     $input disconnect
-    $input connect [tap_net $clock [lindex $taps $choice 0]]
+    $input connect [tap_net $clock [lindex $taps $choice 0] $name]
+    drop_unused_tap $left
     estimate_parasitics -placement
   }
   puts [format "cts: %s starts on %s at %.3f ns, above %d of its %d pin registers" $name \

@@ -22,6 +22,14 @@ set sram_trim_ceiling   1.0
 # buffers in the ECO stage.
 set route_lead_trim     1
 
+# SRAM inputs take fewer hold buffers where a branch starts on a net of the
+# register tree than at the pad, and the tree stage's length allowance is
+# coarse: a tap may lie up to 0.2 ns past the wanted start on that
+# allowance, the stage's measured lead deciding, and each branch on a tap
+# gets a buffer of its own.
+set sram_tap_margin     0.2
+set sram_tap_shared     0
+
 # ---- timing repair ---------------------------------------------------------
 
 # Repair aims 0.1 ns above the grade's setup target at 8.333 ns, so that
