@@ -49,7 +49,13 @@ def leaf_cells(path):
     return cells
 
 
-def count(path, by_sram=False):
+def unit_of(inst):
+    """The unit below u_core that a cell sits in, such as u_model3"""
+    parts = [part for part in inst.replace("\\", "").split(".") if part.startswith("u_")]
+    return parts[1] if len(parts) > 1 else "top"
+
+
+def count(path, by_sram=False, by_unit=False):
     masters, pins = read_def(path)
     loads_of = collections.defaultdict(list)
     for net, members in pins.items():
@@ -63,6 +69,7 @@ def count(path, by_sram=False):
         # Follow the chain of hold buffers down to the pins that it feeds
         places = set()
         srams = set()
+        loads = []
         queue, seen = [inst], set()
         while queue:
             cell = queue.pop()
@@ -74,12 +81,15 @@ def count(path, by_sram=False):
                     queue.append(load)
                 else:
                     places.add(place_of(masters, (load, pin)))
+                    loads.append((place_of(masters, (load, pin)), load))
                     if place_of(masters, (load, pin)) == "SRAM input":
                         srams.add(sram_of(load))
         if not places:
             sys.exit(f"hold_buffers: {path}: {inst} drives nothing")
         place = min(places, key=PLACES.index)
-        if not by_sram:
+        if by_unit:
+            counts[(place, unit_of(min(load for where, load in loads if where == place)))] += 1
+        elif not by_sram:
             counts[place] += 1
         elif place == "SRAM input":
             counts[min(srams)] += 1
@@ -90,6 +100,8 @@ def main():
     parser = argparse.ArgumentParser(description="Count hold buffers by the pin that they protect.")
     parser.add_argument("--by-sram", action="store_true",
                         help="count the buffers at SRAM inputs by the SRAM's wrapper")
+    parser.add_argument("--by-unit", action="store_true",
+                        help="count the buffers at flop data and scan inputs by the unit of the flop")
     parser.add_argument("--leaves", action="store_true",
                         help="with --by-sram, list the delay cells on the pin registers' clock leaves")
     parser.add_argument("defs", nargs="+", help="LABEL=FILE.def")
@@ -101,6 +113,14 @@ def main():
             print(f"Leaf delay cells, {label}")
             for sram, masters in sorted(leaf_cells(path).items()):
                 print(f"  {sram:<12} " + ", ".join(f"{n} {m}" for m, n in sorted(masters.items())))
+    if args.by_unit:
+        tables = [(label, count(path, by_unit=True)) for label, path in (item.split("=", 1) for item in args.defs)]
+        units = sorted({unit for _, counts in tables for place, unit in counts if place in ("flop data", "scan input")})
+        print(f"{'Unit':<14}" + "".join(f"{label + ' data':>12}{label + ' scan':>12}" for label, _ in tables))
+        for unit in units:
+            print(f"{unit:<14}" + "".join(f"{counts[('flop data', unit)]:>12,}{counts[('scan input', unit)]:>12,}"
+                                          for _, counts in tables))
+        return
     tables = [(label, count(path, args.by_sram)) for label, path in (item.split("=", 1) for item in args.defs)]
     rows = sorted(set().union(*(counts for _, counts in tables))) if args.by_sram else PLACES
     print(f"{'SRAM' if args.by_sram else 'Place':<14}" + "".join(f"{label:>12}" for label, _ in tables))
