@@ -42,16 +42,16 @@ aubisque-r12,synth_cells,23421
 aubisque-r12,timed_endpoints,47075
 aubisque-r12,wire_length_um,2.51292e+06
 aubisque120,bench_qualities_per_us,19.938
-aubisque120,cell_area_um2,640817
+aubisque120,cell_area_um2,636876
 aubisque120,core_area_um2,5.28191e+06
 aubisque120,die_area_um2,9.51722e+06
-aubisque120,excepted_endpoints,7501
+aubisque120,excepted_endpoints,7503
 aubisque120,exceptions,24
-aubisque120,hold_slack_ns,0.103312
+aubisque120,hold_slack_ns,0.100825
 aubisque120,max_delays_ns,8.333
 aubisque120,period_ns,8.333
-aubisque120,power_mw,142.281
-aubisque120,setup_slack_ns,0.291828
+aubisque120,power_mw,142.304
+aubisque120,setup_slack_ns,0.423383
 aubisque120,synth_cells,23546
-aubisque120,timed_endpoints,47071
-aubisque120,wire_length_um,2.60873e+06
+aubisque120,timed_endpoints,47072
+aubisque120,wire_length_um,2.60148e+06
