@@ -189,6 +189,37 @@ H7     low       The bounding-path table leaves out the mixer, whose  Text: the 
                  at 8.349 ns, before the coder's 8.306 ns.
 =====  ========  ===================================================  ============================================  ===========================================
 
+The grade's rule for the branches' start nets (section 20.10, first
+bullet) was added after the first four layouts had missed the hold buffer
+target, and it was reviewed in the same way after the layout that carries
+it had been built, not before. The rows follow.
+
+=====  ========  ===================================================  ============================================  ===========================================
+ID     Severity  Failing case                                         Fix                                           Cover
+=====  ========  ===================================================  ============================================  ===========================================
+H8     high      The length allowance counts whole 700 um steps: a    Text: the allowance only orders the nets to   Tree-stage log (``make r13-branch-taps``):
+                 net 1,390 um away is allowed 0.30 ns and one at      try, and the lead that the tree stage         each branch moved back prints its measured
+                 1,400 um 0.45 ns, so with 0.2 ns of tolerance a      measures decides, as in section 15.           lead
+                 branch 0.35 ns short can be tried and one 0.25 ns
+                 short refused.
+H9     high      The wanted start names no lead or measure: sections  Text: the wanted start is the pin registers'  None (text)
+                 15, 19.2 and 20.5 give 0.7, 0.9 and 0.965 ns on      mean arrival, midway between early and late
+                 different measures, and a net 0.2 ns past the        on placement parasitics, less the tree
+                 start is short by 0.20 to 0.44 ns depending on       stage's 0.9 ns; a branch moves back under
+                 which.                                               0.65 ns on that measure.
+H10    medium    No limit is set on the branches that one tree net    Text: sign-off's fanout check judges the      Sign-off electrical; the count of loads on
+                 takes; with a buffer of their own, many branches on  tree nets that carry branch buffers.          the second-level net
+                 the second-level net would pass the fanout limit
+                 of 8.
+H11    low       The bullet drops section 15's condition that the     Text: the condition is kept, and the buffer   None (text)
+                 net lie above half of the pin registers or more,     of its own is stated for every branch on a
+                 and gives a buffer of its own only on "such a net".  tree net.
+H12    medium    A later net with the same branch delay gains no      Text: the hold buffers by place are compared  Hold buffers at SRAM inputs and at the pin
+                 hold at SRAM inputs but delays the pin registers'    with and without the rule.                    registers' data and scan inputs, release
+                 leaves, which costs hold buffers at their data                                                     1.3 against the layouts on release 1.2's
+                 inputs.                                                                                            rule
+=====  ========  ===================================================  ============================================  ===========================================
+
 6. Status
 =========
 
@@ -250,15 +281,28 @@ G4     open    the window is judged by the clock report (0.789 to 0.997 ns); the
 G5     closed  sign-off hold +0.103 ns over every mode and corner on release 1.2
 G6     closed  140 endpoints in the extracted round; sign-off routing and drc pass
 G7     closed  sign-off hold at SRAM pins +0.103 ns on release 1.2
-H1     closed  sign-off setup +0.292 ns over every mode and corner on release 1.3;
-               clock report leads 0.887 to 0.996 ns at slow
-H2     open    sign-off hold +0.103 ns over every mode and corner, but 2,215 hold
-               buffers against at most 2,100 (``signoff/pending``)
-H3     closed  sign-off setup +0.292 ns, against +0.368 ns on the layout's own
-               global routes; the coder's worst path +0.608 ns
+H1     closed  sign-off setup +0.423 ns over every mode and corner on release 1.3;
+               clock report leads 0.840 to 0.991 ns at slow (t6: +0.292 ns,
+               0.887 to 0.996 ns)
+H2     closed  sign-off hold +0.101 ns over every mode and corner with 1,942 hold
+               buffers (at most 2,100), on the branch rule of H8 to H12; the four
+               layouts on release 1.2's rule took 2,215 to 2,378
+H3     closed  sign-off setup +0.423 ns, against +0.439 ns on the layout's own
+               global routes; the coder's worst path +0.516 ns
 H4     closed  sign-off slack, pulse-width items included, passes in ``func`` and
                ``bist`` at every corner
 H5     closed  no skew group was needed: setup closed by synthesis and repair
 H6     closed  sign-off lock and frozen (ports, pins, pin order, outline) pass
 H7     closed  section 20.4 holds the mixer's rows
+H8     open    the allowance still counts whole steps. In the release layout the
+               tree stage tried the second-level net for ``u_fifo_out``,
+               ``u_model0`` and ``u_weight0`` and moved each back to the pad on
+               measured leads of 0.467 to 0.529 ns, so no branch stayed short
+H9     closed  section 20.10 states the wanted start and the measure
+H10    closed  the second-level net carries three branch buffers and one tree
+               buffer; sign-off electrical passes
+H11    closed  section 20.10 keeps the half condition and states the buffer
+H12    closed  SRAM inputs 1,101 against 1,298, flop data and scan inputs in the
+               SRAM wrappers 722 against 803, on the release layout against the
+               best layout on release 1.2's rule
 =====  ======  ======================================================================

@@ -240,8 +240,8 @@ Figure                                      Releases 1.0 to 1.2     Release 1.3
 Sustained rate, unbounded blocks            17.17 M qualities/s     20.00 M qualities/s
 Workload throughput (two blocks of 15,000)  17.115 per us           19.938 per us
 Power on the workload                       122.6 mW (1.2)          142.3 mW
-Static drop at the workload, VDD and VSS    0.869%, 0.968% (1.2)    1.02%, 1.12%
-Static drop at 1.25 times the workload      1.09%, 1.21% (1.2)      1.27%, 1.40%
+Static drop at the workload, VDD and VSS    0.869%, 0.968% (1.2)    1.02%, 1.13%
+Static drop at 1.25 times the workload      1.09%, 1.21% (1.2)      1.27%, 1.41%
 Memory BIST run (estimate)                  about 283 us            about 255 us
 ==========================================  ======================  ======================
 

@@ -1280,16 +1280,21 @@ The grade's layout is release 1.2's flow with these differences:
   and hold repair, so that hold is repaired at the leads that the trim stage
   then keeps. A lead cut after that repair leaves SRAM inputs short, which
   the ECO stage then buffers.
-- A branch may start on a net of the register tree whose arrival and
-  length allowance lie up to 0.2 ns past the branch's wanted start, since
-  the allowance (0.15 ns and 0.15 ns more for each whole 700 um step) is
-  coarse; the tree stage then measures the lead and moves the branch to an
-  earlier net where it falls short by more than 0.25 ns, as section 15
-  describes. Each branch on such a net gets a buffer of its own there, so
-  that a later branch does not load the ones before it. On release 1.2's
-  rule the grade's layouts took 160 to 291 hold buffers at the inputs of an
-  SRAM whose branch started at the pad and 10 to 24 where it started on the
-  tree's second-level net (release 1.3 record, section 3).
+- A branch may start on a net of the register tree above half of its pin
+  registers or more (section 15) whose arrival and length allowance lie up
+  to 0.2 ns past the branch's wanted start. The wanted start is the pin
+  registers' mean slow-corner arrival, midway between early and late on
+  placement parasitics, less the tree stage's aim of 0.9 ns. The allowance
+  is 0.15 ns and 0.15 ns more for each whole 700 um from the net's driver to
+  the SRAM's clock pin, which is coarse, so it only orders the nets to try.
+  The tree stage then measures the lead on the same measure and moves the
+  branch to an earlier net where it is under 0.65 ns, as section 15
+  describes. Every branch on a tree net gets a buffer of its own there, so
+  that a later branch does not load the ones before it, and sign-off's
+  fanout check judges the net. On release 1.2's rule the grade's layouts
+  took 160 to 291 hold buffers at the inputs of most SRAMs whose branch
+  started at the pad and 10 to 24 where it started on the tree's
+  second-level net (release 1.3 record, section 3).
 - Pins, pin order and the outline are those of release 1.2's final layout.
   The grade's sign-off configuration holds them in its frozen table, with
   the grade's limits and targets.

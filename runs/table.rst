@@ -58,7 +58,9 @@ release_1p3 t2              routed      uncommitted   +0.420     0.000      +0.1
 release_1p3 t3              routed      uncommitted   n/r        n/r        n/r        10        n/r    n/r         33,761
 release_1p3 t4              routed      uncommitted   n/r        n/r        n/r        10        n/r    n/r         33,808
 release_1p3 t5              ECO stage   uncommitted   n/r        n/r        n/r        4         n/r    n/r         n/r
-release_1p3 t6 release      GDS         0d790a4       +0.292     0.000      +0.103     10        0      640,817     33,761
+release_1p3 t6 record       GDS         0d790a4       +0.292     0.000      +0.103     10        0      640,817     33,761
+release_1p3 t8 release      GDS         1845d17       +0.423     0.000      +0.101     9         0      636,876     33,540
+release_1p3 t9              routed      uncommitted   n/r        n/r        n/r        10        n/r    n/r         33,624
 ==========================  ==========  ============  =========  =========  =========  ========  =====  ==========  =========
 
 Records:
@@ -92,10 +94,12 @@ Records:
   the release layout. The instances of t9, t14 and the probes are counted at
   the ECO stage, before the extracted hold round, and the overflow of t12
   and t13 is from t13's settings rebuilt to the route stage.
-- ``release_1p3.rst``: the 120 MHz grade, its trials t1 to t7 and its
+- ``release_1p3.rst``: the 120 MHz grade, its trials t1 to t9 and its
   sign-off; the slack of t1 and t2 is from sign-off runs of the timing
   checks alone, t5 was built to the ECO stage only, t7 was stopped in its
-  route stage, and t6 is the release layout, timed at 8.333 ns.
+  route stage, t6 is the first release layout and t8 the release layout,
+  both timed at 8.333 ns. t9's slack is the flow's own (+0.443 ns setup,
+  +0.169 ns hold on global routes), since no sign-off ran on it.
 - ``release_1p1.rst``: the release 1.1 change on the routed release 1.0
   layout (its overflow is the 283 tracks of 1.0, to which the change's
   incremental route added none, given as +0).
