@@ -42,6 +42,8 @@ EQUIV_FAULT_VERDICT      = build/eqcheck/fault/verdict.txt
 EQUIV_R12_VERDICT        = build/eqcheck/r12_placed/verdict.txt
 EQUIV_R13_SYNTH_VERDICT  = build/eqcheck/r13_synth/verdict.txt
 EQUIV_R13_PLACED_VERDICT = build/eqcheck/r13_placed/verdict.txt
+EQUIV_R14_SYNTH_VERDICT  = build/eqcheck/r14_synth/verdict.txt
+EQUIV_R14_PLACED_VERDICT = build/eqcheck/r14_placed/verdict.txt
 
 # eqcheck refuses paths through the build link, so it runs in the real folder
 EQUIV_DIR     := $(shell readlink -f build)/eqcheck
@@ -101,6 +103,15 @@ $(EQUIV_R13_SYNTH_VERDICT): build/r13/synth/aubisque.v tools/eqcheck.yaml
 
 $(EQUIV_R13_PLACED_VERDICT): build/r13/layout/aubisque_placed.v build/r13/synth/aubisque.v tools/eqcheck.yaml
 	$(call prove,r13_placed,$(R13_LAYOUT_DIR)/aubisque_placed.v,{scan_en: 0$(comma) test_mode: 0},$(R13_DIR)/synth,$(ECO_RTL_FILES))
+
+# Release 1.4's synthesis and placed netlist against its gated sources. The
+# clock gates are instantiated in the sources, so both sides hold the same
+# gate cells and synthesis needs no hints for them.
+$(EQUIV_R14_SYNTH_VERDICT): build/r14/synth/aubisque.v tools/eqcheck.yaml
+	$(call prove,r14_synth,$(R14_SYNTH),{},$(R14_DIR)/synth,$(R14_RTL_FILES))
+
+$(EQUIV_R14_PLACED_VERDICT): build/r14/layout/aubisque_placed.v build/r14/synth/aubisque.v tools/eqcheck.yaml
+	$(call prove,r14_placed,$(R14_LAYOUT_DIR)/aubisque_placed.v,{scan_en: 0$(comma) test_mode: 0},$(R14_DIR)/synth,$(R14_RTL_FILES))
 
 # The proved job again, with one NAND of the netlist turned into a NOR; the
 # check must refuse it
