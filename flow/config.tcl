@@ -78,6 +78,9 @@ set sram_trim_aim     0.9
 # late (release 1.2), or "late" with the derates, as the clock report that
 # judges the window takes it
 set sram_trim_measure middle
+# Pin registers that the trim stage counts: "all" that start a path into
+# the port, or those on the port's "clock" only, as the clock report counts
+set sram_trim_registers all
 # Band around the aim in which the trim stage leaves a branch's mean lead,
 # and the highest single port lead it leaves ("" for no bound)
 set sram_trim_tolerance 0.05
@@ -88,6 +91,9 @@ set route_lead_trim   0
 # ---- timing repair ---------------------------------------------------------
 
 set setup_margin      0.05
+# Further options of every setup repair, after placement, the tree and the
+# global routes
+set setup_repair_options {}
 set hold_margin       0.1
 # Hold margin of the tree stage alone, if other than hold_margin
 set tree_hold_margin  ""

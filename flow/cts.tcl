@@ -231,6 +231,10 @@ proc clock_chain {inst} {
     set driver [[net_driver $net] getInst]
     lappend inverted [string match sg13g2_inv* [[$driver getMaster] getName]]
     set input [$driver findITerm A]
+    # A clock gate passes the clock from its CLK pin
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
     if {$input eq "NULL"} break
     set net [$input getNet]
   }
@@ -499,7 +503,7 @@ estimate_parasitics -placement
 report_stage_timing tree
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin [expr {$tree_hold_margin eq "" ? $hold_margin : $tree_hold_margin}]
 detailed_placement
 check_placement

@@ -25,6 +25,12 @@ ROUTED_STAGE   ?= 5_route
 # sign-off configuration named here
 FINISH_STAGE   ?= 6_eco
 HOLD_SIGNOFF   ?=
+# Settings of that sign-off run, such as the layout folder of a trial
+HOLD_SIGNOFF_DEFINES ?=
+# Set to write each routed net's wires from a point already reached, in the
+# DEFs that sign-off reads
+ORDER_ROUTES   ?=
+ORDER_SCRIPT    = $(if $(ORDER_ROUTES),flow/order_routes.py)
 
 PROCMON_SIDE   := $(shell printf 'source flow/config.tcl\nputs [expr {round($$core_side * sqrt($$keepout_fraction))}]\n' | tclsh)
 PROCMON_VIEWS  := $(PROCMON_DIR)/aubisque_procmon.lef \
@@ -113,18 +119,20 @@ $(LAYOUT_DIR)/5_trim.odb $(LAYOUT_DIR)/5_trim.def &: \
 	$(call run_stage,$(PNR),flow/trim.tcl,5_trim)
 
 $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.def &: \
-    $(LAYOUT_DIR)/$(ROUTED_STAGE).odb flow/eco.tcl $(FLOW_TIMED)
+    $(LAYOUT_DIR)/$(ROUTED_STAGE).odb flow/eco.tcl $(FLOW_TIMED) $(ORDER_SCRIPT)
 	$(call run_stage,$(PNR),flow/eco.tcl,6_eco)
+	$(if $(ORDER_ROUTES),python3 $(ORDER_SCRIPT) $(LAYOUT_DIR)/6_eco.def)
 
 $(LAYOUT_DIR)/7_hold.odb $(LAYOUT_DIR)/7_hold.def &: $(LAYOUT_DIR)/6_eco.odb flow/hold.tcl $(FLOW_TIMED)
 	@test -n "$(HOLD_SIGNOFF)" || { echo "layout: 7_hold needs HOLD_SIGNOFF"; exit 1; }
-	signoff run $(HOLD_SIGNOFF) --only parasitics -D stage=6_eco --out $(LAYOUT_DIR)/6_eco_parasitics \
+	signoff run $(HOLD_SIGNOFF) --only parasitics -D stage=6_eco $(HOLD_SIGNOFF_DEFINES) --out $(LAYOUT_DIR)/6_eco_parasitics \
 	    > $(LAYOUT_DIR)/6_eco_parasitics.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/6_eco_parasitics.log; exit 1; }
 	$(call run_stage,$(PNR),flow/hold.tcl,7_hold)
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_logic.v \
-    $(LAYOUT_DIR)/final_timing.rpt &: $(LAYOUT_DIR)/$(FINISH_STAGE).odb flow/finish.tcl $(FLOW_TIMED)
+    $(LAYOUT_DIR)/final_timing.rpt &: $(LAYOUT_DIR)/$(FINISH_STAGE).odb flow/finish.tcl $(FLOW_TIMED) $(ORDER_SCRIPT)
 	$(call run_stage,$(PNR),flow/finish.tcl,final)
+	$(if $(ORDER_ROUTES),python3 $(ORDER_SCRIPT) $(LAYOUT_DIR)/final.def)
 
 # The router's database cannot be opened by the viewer, so the pictures are
 # drawn from the DEF.

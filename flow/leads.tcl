@@ -44,7 +44,9 @@ proc is_flop {inst} {
 
 # A branch is the buffer that drives an SRAM's clock pins on one clock, with
 # the pin registers of those ports: the registers that start the paths into
-# the ports' inputs, as the clock report counts them.
+# the ports' inputs. With sram_trim_registers set to "clock", only those on
+# the port's own clock count, as in the clock report; the BIST pins of a
+# clk_if port are driven from clk_core.
 proc branches {} {
   set found {}
   foreach sram [$::block getInsts] {
@@ -60,13 +62,15 @@ proc branches {} {
           lappend inputs $pin
         }
       }
+      set port_clocks [pin_clocks [get_pins $sram_name/${port}_CLK]]
       set registers {}
       foreach start [get_fanin -to $inputs -startpoints_only -flat] {
         if {[get_property $start is_port]} continue
         set inst [$::block findInst [get_full_name [get_cells -of_objects $start]]]
         if {$inst eq "NULL" || ![is_flop $inst]} continue
-        set clock_net [[$inst findITerm CLK] getNet]
-        lappend registers [get_pins [get_full_name [get_cells -of_objects $start]]/CLK]
+        set clock_pin [get_pins [get_full_name [get_cells -of_objects $start]]/CLK]
+        if {$::sram_trim_registers eq "clock" && [pin_clocks $clock_pin] ne $port_clocks} continue
+        lappend registers $clock_pin
       }
       dict lappend by_buffer [$buffer getName] [list $sram_name/${port}_CLK [lsort -unique $registers]]
     }

@@ -50,7 +50,7 @@ repair_design -case_ports
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 detailed_placement
 
 check_placement

@@ -99,7 +99,7 @@ check_antennas
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -case_ports
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 
 # Where set, the SRAM leads are trimmed here as well, so that hold repair
 # sees the leads that the trim stage will keep rather than the tree stage's.

@@ -116,7 +116,7 @@ proc scan_stitch {chains report} {
   }
   foreach inst [$block getInsts] {
     if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} continue
-    set clock [[[$inst findITerm CLK] getNet] getName]
+    set clock [[ungated_net [[$inst findITerm CLK] getNet]] getName]
     lassign [$inst getLocation] x y
     set cell_x [expr {min($cells - 1, max(0, int(($x - [$core xMin]) * $cells / double([$core dx]))))}]
     set cell_y [expr {min($cells - 1, max(0, int(($y - [$core yMin]) * $cells / double([$core dy]))))}]
@@ -146,7 +146,7 @@ proc scan_stitch {chains report} {
     set pad_y   [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
     set best    ""
     foreach inst $flops {
-      if {[[$inst findITerm CLK] getNet] ne $head_clock || [string match *meta* [$inst getName]]} continue
+      if {[ungated_net [[$inst findITerm CLK] getNet]] ne $head_clock || [string match *meta* [$inst getName]]} continue
       if {![string match u_core.u_in.* [$inst getName]]} continue
       if {[lsearch -exact $heads $inst] >= 0} continue
       lassign [$inst getLocation] x y
@@ -212,7 +212,7 @@ proc scan_stitch {chains report} {
     set prev_clk  ""
     puts $out "chain $chain length [llength $members] in in_data\[$chain\]"
     foreach inst $members {
-      set clock_net [[$inst findITerm CLK] getNet]
+      set clock_net [ungated_net [[$inst findITerm CLK] getNet]]
 
       # Lockup latch where the clock changes: it holds the last bit of one
       # clock for half a cycle, so skew between the clocks cannot race it.

@@ -22,6 +22,24 @@ if {[[ord::get_db] getTech] eq "NULL"} {
   read_lef $procmon_dir/aubisque_procmon.lef
 }
 
+# ---- clock gates -----------------------------------------------------------
+
+# Net above a clock gate's output, up to a net that no gate drives
+proc ungated_net {net} {
+  while {1} {
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      return $net
+    }
+    set net [[$gate findITerm CLK] getNet]
+  }
+}
+
 # Pictures need the physical views alone
 if {[info exists views_only]} return
 

@@ -29,9 +29,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
-  } elseif {[$inst findITerm CLK] ne "NULL" && [$master getType] eq "CORE"} {
+  } elseif {[$inst findITerm CLK] ne "NULL" && [$master getType] eq "CORE" && ![string match sg13g2_slgcp* [$master getName]]} {
     lappend flops [inst_centre $inst]
-    lappend flop_clocks [[$inst findITerm CLK] getNet]
+    lappend flop_clocks [ungated_net [[$inst findITerm CLK] getNet]]
   }
 }
 
@@ -198,9 +198,10 @@ foreach flop $flops {
 # Every data input is tied low, from two tie cells so that none drives
 # more than the fanout limit. The combinational cells and the ties are kept
 # from repair; the flop stays free. An unclocked flop fails the timing
-# checks, so each spare flop joins the clock of the flop nearest to it. The
-# clusters are placed before the clock trees are built, so the trees take
-# the spare flops as sinks like any other and keep their slew.
+# checks, so each spare flop joins the clock of the flop nearest to it,
+# above that flop's clock gate if it has one. The clusters are placed before
+# the clock trees are built, so the trees take the spare flops as sinks like
+# any other and keep their slew.
 set spare_ties {
   tie_a  {nand {A B} nor {A B} inv {A}}
   tie_b  {flop {D SCD SCE RESET_B}}

@@ -50,7 +50,8 @@ proc passes_through {inst} {
 }
 
 # Registers that drive an SRAM's inputs or take its outputs, through
-# buffers, grouped by the net on their clock pin
+# buffers, grouped by the net on their clock pin or, behind a clock gate,
+# by the net above the gate
 proc sram_pin_registers {sram} {
   set found {}
   foreach iterm [$sram getITerms] {
@@ -67,7 +68,7 @@ proc sram_pin_registers {sram} {
           if {[passes_through $inst]} {
             lappend queue [[$inst findITerm A] getNet]
           } elseif {[$inst findITerm CLK] ne "NULL"} {
-            dict lappend found [[[$inst findITerm CLK] getNet] getName] $inst
+            dict lappend found [[ungated_net [[$inst findITerm CLK] getNet]] getName] $inst
           }
         }
       }
@@ -83,7 +84,7 @@ proc sram_pin_registers {sram} {
               if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend queue [$term getNet] }
             }
           } elseif {[$inst findITerm CLK] ne "NULL" && [[$other getMTerm] getName] eq "D"} {
-            dict lappend found [[[$inst findITerm CLK] getNet] getName] $inst
+            dict lappend found [[ungated_net [[$inst findITerm CLK] getNet]] getName] $inst
           }
         }
       }

@@ -459,6 +459,17 @@ def check_chains(components, pins_of, net_of, scan_in):
                         queue.append(output)
         return found
 
+    # A flop behind a clock gate is on the clock above the gate
+    gate_input = {}
+    for comp, (master, *_rest) in components.items():
+        if master.startswith("sg13g2_slgcp") and (comp, "GCLK") in net_of:
+            gate_input[net_of[(comp, "GCLK")]] = net_of.get((comp, "CLK"))
+
+    def ungated(net):
+        while net in gate_input:
+            net = gate_input[net]
+        return net
+
     lengths = []
     for chain in range(CHAINS):
         pad = scan_in.get(f"in_data[{chain}]")
@@ -485,7 +496,7 @@ def check_chains(components, pins_of, net_of, scan_in):
                 latch_since = True
                 net = net_of.get((comp, "Q"))
             else:
-                clock = net_of.get((comp, "CLK"))
+                clock = ungated(net_of.get((comp, "CLK")))
                 if previous_clock and clock != previous_clock and not latch_since:
                     fail(f"chain {chain}: clock changes at {comp} without a lockup latch")
                 previous_clock, latch_since = clock, False
