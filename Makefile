@@ -45,8 +45,10 @@ include flow/views.mk
 include eco/eco.mk
 include flow/r12.mk
 include flow/r13.mk
+include flow/r14.mk
 include scripts/layout_targets.mk
 include scripts/pictures.mk
+include scripts/gating.mk
 
 .PHONY: ci model lint synth synth-models4 equiv equiv-placed equiv-fault early signoff-function bench signoff clean
 
@@ -112,16 +114,16 @@ early: $(EARLY_INPUT)
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The three releases and the 120 MHz grade from the sources: the release
-# 1.0 layout and GDS, the release 1.1 change on it, release 1.2 laid out
-# again and the grade laid out by its flow, then the sign-offs, each in its
-# own folder, with the checks that sign-off does not make beside them. The
-# sign-offs run in two chains, releases 1.0 then 1.1 beside 1.2 then the
-# grade: with three side by side the machine's 47 GB ran out during their
-# DRC steps and the kernel stopped the release 1.1 run. Release 1.1's
-# timing check through its new cells reads its sign-off's parasitics, so it
-# runs last. Every step runs whatever the others find, and the target fails
-# if any failed.
+# The releases and the 120 MHz grade from the sources: the release 1.0
+# layout and GDS, the release 1.1 change on it, release 1.2 laid out again,
+# the grade and release 1.4 laid out by their flows, then the sign-offs, each
+# in its own folder, with the checks that sign-off does not make beside them.
+# The sign-offs run in two chains, releases 1.4, 1.0 and 1.1 beside 1.2 and
+# the grade: with three side by side the machine's 47 GB ran out during their
+# DRC steps and the kernel stopped the release 1.1 run. Release 1.1's timing
+# check through its new cells and release 1.4's quiet flop count read their
+# sign-offs' parasitics and activity, so they run last. Every step runs
+# whatever the others find, and the target fails if any failed.
 SIGNOFF_LOGS = build/signoff/logs
 
 signoff:
@@ -130,37 +132,43 @@ signoff:
 	$(MAKE) eco-sources eco-synth eco-layout eco-gds
 	$(MAKE) r12-gds
 	$(MAKE) r13-synth r13-gds
+	$(MAKE) r14-synth r14-gds
 	@echo "signoff: layouts done $$(date -u +%H:%M:%S)"
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	( $(SIGNOFF) > $(SIGNOFF_LOGS)/aubisque.log 2>&1; first=$$?; \
-	  $(SIGNOFF_ECO) > $(SIGNOFF_LOGS)/aubisque-eco.log 2>&1 && exit $$first ) & older=$$!; \
+	( signoff run $(R14_SIGNOFF) > $(SIGNOFF_LOGS)/aubisque-r14.log 2>&1; newest=$$?; \
+	  $(SIGNOFF) > $(SIGNOFF_LOGS)/aubisque.log 2>&1; first=$$?; \
+	  $(SIGNOFF_ECO) > $(SIGNOFF_LOGS)/aubisque-eco.log 2>&1 && exit $$(( first | newest )) ) & older=$$!; \
 	( signoff run $(R12_SIGNOFF) > $(SIGNOFF_LOGS)/aubisque-r12.log 2>&1; first=$$?; \
 	  signoff run $(R13_SIGNOFF) > $(SIGNOFF_LOGS)/aubisque120.log 2>&1 && exit $$first ) & newer=$$!; \
 	$(MAKE) own-checks check-floorplan || status=1; \
 	$(MAKE) r12-own-checks || status=1; \
 	$(MAKE) r13-own-checks || status=1; \
 	wait $$older || status=1; wait $$newer || status=1; \
+	$(MAKE) r14-own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
-	for log in aubisque aubisque-eco aubisque-r12 aubisque120; do \
+	for log in aubisque-r14 aubisque aubisque-eco aubisque-r12 aubisque120; do \
 	    grep -E '^(FAIL|ERROR)  ' $(SIGNOFF_LOGS)/$$log.log; tail -n 1 $(SIGNOFF_LOGS)/$$log.log; \
 	done; \
 	echo "signoff: finished $$(date -u +%H:%M:%S)"; \
 	exit $$status
 
-# The function sign-off of release 1.0's sources, and of release 1.1's, which
-# releases 1.2 and 1.3 share; the release 1.1 cases; the 120 MHz grade
-# through placement and its bench at 8.333 ns. The grade's placement checks
-# stand in for release 1.2's (r12-ci), whose layout scripts and settings
-# they run too: with both, CI took 22 minutes, over its 20. The grade's bench
-# runs beside the rest, since its build alone takes six minutes on one core.
+# The function sign-off of release 1.0's sources, of release 1.1's, which
+# releases 1.2 and 1.3 share, and of release 1.4's gated sources; the
+# release 1.1 cases; the grade's bench at 8.333 ns; release 1.4 through
+# placement. Release 1.4's placement checks stand in for those of releases
+# 1.2 and 1.3 (r12-ci, r13-ci), whose layout scripts and settings it runs
+# too. The grade's bench and release 1.4's function sign-off run beside the
+# rest, since their builds take minutes on one core.
 CI_GRADE_LOG = build/signoff/function-r13.log
+CI_R14_LOG   = build/signoff/function-r14.log
 
-ci: model lint $(R13_DESIGN)
+ci: model lint $(R13_DESIGN) $(R14_DESIGN)
 	@mkdir -p $(dir $(CI_GRADE_LOG)); status=0; \
 	$(MAKE) --no-print-directory signoff-function-r13 > $(CI_GRADE_LOG) 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory signoff-function eco-cases signoff-function-eco r13-ci || status=1; \
-	wait $$grade || status=1; \
-	cat $(CI_GRADE_LOG); \
+	$(MAKE) --no-print-directory signoff-function-r14 > $(CI_R14_LOG) 2>&1 & gated=$$!; \
+	$(MAKE) --no-print-directory signoff-function eco-cases signoff-function-eco r14-ci || status=1; \
+	wait $$grade || status=1; wait $$gated || status=1; \
+	cat $(CI_GRADE_LOG) $(CI_R14_LOG); \
 	exit $$status
 
 # ---- housekeeping -----------------------------------------------------------
@@ -225,7 +233,7 @@ SCAN_DIR     ?= $(OWN_DIR)/scan_shift
 # that no bit is lost behind a clock tree without delays
 scan-shift: build/models/cells.v
 	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --bench scripts/scan_shift_tb.sv \
-	    --models build/models/cells.v $(MACRO_MODELS) --out $(SCAN_DIR)
+	    --models build/models/cells.v tb/clock_gate_cell.v $(MACRO_MODELS) --out $(SCAN_DIR)
 	@$(call check_simulation,SCAN,$(SCAN_DIR)/run.log,scan_shift_tb,$(SCAN_DIR)/files.f,$(SCAN_DIR))
 
 # Two chains crossed, one cut, and a lockup latch open in the wrong half
@@ -246,12 +254,21 @@ scan-shift-fault: build/models/cells.v
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 XCHECK_RTL     ?= $(RTL_FILES)
 XCHECK_DIR     ?= $(OWN_DIR)/reset_xcheck
+# Clock gates of a design that has them, each of whose outputs is checked
+XCHECK_GATES   ?=
+XCHECK_DEFINES  = $(if $(XCHECK_GATES),+define+GATED_CLOCKS)
 
 # The kit's own cell models, for their handling of unknown values
 reset-xcheck: $(XCHECK_NETLIST)
-	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(KIT_MODELS) $(MACRO_MODELS) $(XCHECK_RTL) scripts/reset_xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
-	@printf '%s\n' $(KIT_MODELS) $(MACRO_MODELS) $(XCHECK_NETLIST) scripts/reset_xcheck_tb.sv > $(XCHECK_DIR)/netlist.f
+	@mkdir -p $(XCHECK_DIR)/rtl $(XCHECK_DIR)/netlist
+	@$(if $(XCHECK_GATES),python3 scripts/gated_clocks.py --netlist $(XCHECK_NETLIST) --hierarchy rtl \
+	    --gates $(XCHECK_GATES) --out $(XCHECK_DIR)/rtl/gated_clocks.svh)
+	@$(if $(XCHECK_GATES),python3 scripts/gated_clocks.py --netlist $(XCHECK_NETLIST) --hierarchy netlist \
+	    --gates $(XCHECK_GATES) --out $(XCHECK_DIR)/netlist/gated_clocks.svh)
+	@printf '%s\n' $(XCHECK_DEFINES) +incdir+$(XCHECK_DIR)/rtl $(KIT_MODELS) $(MACRO_MODELS) $(XCHECK_RTL) \
+	    scripts/reset_xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
+	@printf '%s\n' $(XCHECK_DEFINES) +incdir+$(XCHECK_DIR)/netlist $(KIT_MODELS) $(MACRO_MODELS) $(XCHECK_NETLIST) \
+	    scripts/reset_xcheck_tb.sv > $(XCHECK_DIR)/netlist.f
 	@$(call check_simulation,XCHECK,$(XCHECK_DIR)/rtl.log,reset_xcheck_tb,$(XCHECK_DIR)/rtl.f,)
 	@$(call check_simulation,XCHECK,$(XCHECK_DIR)/netlist.log,reset_xcheck_tb,$(XCHECK_DIR)/netlist.f,)
 
@@ -260,6 +277,13 @@ reset-xcheck-fault: $(XCHECK_NETLIST)
 	@python3 scripts/plant_check_fault.py reset-tie $(XCHECK_NETLIST) $(OWN_DIR)/faults/reset-tie.v
 	@$(call expect_failure,reset-tie,$(MAKE) --no-print-directory reset-xcheck \
 	    XCHECK_NETLIST=$(OWN_DIR)/faults/reset-tie.v XCHECK_DIR=$(OWN_DIR)/faults/reset-tie,in_ready = x)
+
+# A clock gate whose enable is unknown, for a design with gates
+.PHONY: reset-xcheck-gate-fault
+reset-xcheck-gate-fault: $(XCHECK_NETLIST)
+	@python3 scripts/plant_check_fault.py gate-unknown $(XCHECK_NETLIST) $(OWN_DIR)/faults/gate-unknown.v
+	@$(call expect_failure,gate-unknown,$(MAKE) --no-print-directory reset-xcheck \
+	    XCHECK_NETLIST=$(OWN_DIR)/faults/gate-unknown.v XCHECK_DIR=$(OWN_DIR)/faults/gate-unknown,GCLK = x)
 
 # ---- final layout -------------------------------------------------------------
 

@@ -371,7 +371,7 @@ def arguments():
     parser.add_argument("--sram", default=f"{pdk_root}/ihp-sg13g2/libs.ref/sg13g2_sram")
     parser.add_argument("--procmon", default="build/procmon")
     parser.add_argument("--pending", help="pending list whose layout-targets rows leave a miss open")
-    parser.add_argument("--release", choices=("r12", "r13"), help="release name of the pending rows")
+    parser.add_argument("--release", choices=("r12", "r13", "r14"), help="release name of the pending rows")
 
     limits = parser.add_argument_group("limits")
     limits.add_argument("--overflow-max", type=int, default=10, help="tracks")

@@ -89,6 +89,14 @@ def plant_reset_tie(text, _):
     return text, f"reset of {flop.group(1)} tied high"
 
 
+def plant_gate_unknown(text, _):
+    gate = re.search(r"^\s*sg13g2_slgcp_\d+\s+\\?(\S+)\s+\(", text, re.M)
+    if not gate:
+        stop("no clock gate in the netlist")
+    text, _ = reconnect(text, gate.group(1), "GATE", "1'bx")
+    return text, f"enable of {gate.group(1)} unknown"
+
+
 # ---- DEF edits -------------------------------------------------------------
 
 def components(text):
@@ -190,6 +198,7 @@ PLANTERS = {
     "scan-cut":     plant_scan_cut,
     "lockup-phase": plant_lockup_phase,
     "reset-tie":    plant_reset_tie,
+    "gate-unknown": plant_gate_unknown,
     "spare-far":    plant_spare_far,
     "decap-gap":    plant_decap_gap,
     "layer-high":   plant_layer_high,

@@ -126,6 +126,22 @@ module reset_xcheck_tb;
   always @(mbist_done or mbist_fail)
     if (bist_known < 0 && !$isunknown({mbist_done, mbist_fail}) && resets_n === 1'b0) bist_known = $realtime;
 
+  // ---- gated clocks ----------------------------------------------------------
+
+  // A design with clock gates lists them in an include of its own. Each
+  // gate's latch takes its known enable in the low phase of its clock that
+  // follows the resets.
+`ifdef GATED_CLOCKS
+  `include "gated_clocks.svh"
+
+  bit clocks_armed = 1'b0;
+
+  initial #(RESET_START + IF_PERIOD) clocks_armed = 1'b1;
+
+  always @(posedge clk_core or negedge clk_core or posedge clk_if or negedge clk_if)
+    if (clocks_armed) #(1.0) check_gated_clocks();
+`endif
+
   // ---- register reads ----------------------------------------------------------
 
   task automatic apb_read(input logic [5:0] address);
@@ -184,6 +200,9 @@ module reset_xcheck_tb;
     if (failures == 0) begin
       $display("xcheck: every output known from %0.1f ns after the resets fell, the BIST pins from their release",
                CLOSE_CHECK);
+`ifdef GATED_CLOCKS
+      $display("xcheck: %0d gated clocks known from %0.1f ns after the resets fell", GATED_CLOCK_COUNT, IF_PERIOD);
+`endif
       $display("XCHECK PASS");
     end else begin
       $display("XCHECK FAIL %0d unknown or wrong output values", failures);
