@@ -20,7 +20,7 @@ R14_SETTINGS   = flow/r12.tcl flow/r14.tcl
 R14_ROUTED     ?= 5_trim
 R14_SIGNOFF    = signoff/aubisque_r14.toml
 # Clock gates of the patch, each checked for an unknown output after reset
-R14_GATES      = 33
+R14_GATES      = 29
 R14_MAKE       = $(MAKE) --no-print-directory LAYOUT_DIR=$(R14_LAYOUT_DIR) LAYOUT_NETLIST=$(R14_SYNTH) \
                  LAYOUT_SETTINGS="$(R14_SETTINGS)" ROUTED_STAGE=$(R14_ROUTED) FINISH_STAGE=7_hold \
                  HOLD_SIGNOFF=$(R14_SIGNOFF) HOLD_SIGNOFF_DEFINES="-D layout=$(R14_LAYOUT_DIR)" ORDER_ROUTES=1
@@ -94,10 +94,12 @@ r14-own-checks: $(R14_DESIGN)
 # The gates of the final layout: each test enable from the scan_en pad,
 # each register near its gate, and the clk_core flops that still take a
 # free clock while their contents hold still on the workload, from the
-# activity of the release's sign-off
+# activity of the release's sign-off. A port's pin registers lie along its
+# SRAM's pin edge, up to 703 um long, so a gate's registers stay within that
+# edge and its halos.
 R14_ACTIVITY    = build/signoff/aubisque-r14/activity/activity.tcl
 R14_GATE_CHECK  = python3 scripts/clock_gates.py --activity $(R14_ACTIVITY) --gates $(R14_GATES) \
-                  --reach-max 300 --quiet-max 170
+                  --reach-max 750 --quiet-max 170
 
 r14-clock-gates:
 	@mkdir -p $(R14_OWN_DIR)

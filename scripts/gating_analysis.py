@@ -412,22 +412,37 @@ def plan(activity, flops, registers):
             bist += [f"{unit}.{register}" for register in FIFO_BIST_REGISTERS]
         gates.append(Gate(f"{name} BIST", "BIST", "clk_core", "mbist_bus.hold", bist, hold))
 
-        write_a = write_duty(activity, flops, unit, "A")
-        if unit in FIFOS:
-            gates.append(Gate(f"{name} A data", "data", clock_a, "A_WEN", [f"{unit}.a_din_q"], write_a))
-        else:
-            kept[f"{unit}.a_din_q"] = f"port A writes in {write_a:.2%} of cycles"
-        gates.append(Gate(f"{name} B data", "data", clock_b, "B_WEN", [f"{unit}.b_din_q"],
-                          write_duty(activity, flops, unit, "B")))
+        # A gate's branch would delay the clk_if tree, whose input port
+        # registers must stay under 1.8 ns of insertion, so clk_if ports
+        # keep their clock
+        free_port = "clk_if port, kept free for the input registers' clock insertion"
 
-        gates.append(Gate(f"{name} A capture", "capture", clock_a, "A_MEN and A_REN", [f"{unit}.a_dout"],
-                          read_duty(activity, unit, "A")))
+        write_a = write_duty(activity, flops, unit, "A")
+        if unit not in FIFOS:
+            kept[f"{unit}.a_din_q"] = f"port A writes in {write_a:.2%} of cycles"
+        elif clock_a != "clk_core":
+            kept[f"{unit}.a_din_q"] = free_port
+        else:
+            gates.append(Gate(f"{name} A data", "data", clock_a, "A_WEN", [f"{unit}.a_din_q"], write_a))
+        if clock_b != "clk_core":
+            kept[f"{unit}.b_din_q"] = free_port
+        else:
+            gates.append(Gate(f"{name} B data", "data", clock_b, "B_WEN", [f"{unit}.b_din_q"],
+                              write_duty(activity, flops, unit, "B")))
+
+        if clock_a != "clk_core":
+            kept[f"{unit}.a_dout"] = free_port
+        else:
+            gates.append(Gate(f"{name} A capture", "capture", clock_a, "A_MEN and A_REN", [f"{unit}.a_dout"],
+                              read_duty(activity, unit, "A")))
         read_b = read_duty(activity, unit, "B")
-        if unit in FIFOS:
+        if unit not in FIFOS:
+            kept[f"{unit}.b_dout"] = f"port B reads in {read_b:.2%} of cycles"
+        elif clock_b != "clk_core":
+            kept[f"{unit}.b_dout"] = free_port
+        else:
             gates.append(Gate(f"{name} B capture", "capture", clock_b, "B_MEN and B_REN", [f"{unit}.b_dout"],
                               read_b))
-        else:
-            kept[f"{unit}.b_dout"] = f"port B reads in {read_b:.2%} of cycles"
 
     # The OR of the two terms is open at most for the sum of their duties
     state = [flop.duty for flop in registers.get(MBIST_STATE, [])]

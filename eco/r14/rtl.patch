@@ -71,7 +71,26 @@
      .mbist_en     (mbist_en),
      .mbist_bus    (mbist_bus),
      .mbist_status (mbist_status),
-@@ -147,14 +148,12 @@
+@@ -133,10 +134,15 @@
+     .rptr_gray (in_rptr_gray)
+   );
+ 
++  // The clk_if ports take no clock gate: balanced against a gate's branch,
++  // the clk_if tree would reach the input port registers later than the
++  // inputs' hold allows.
+   sram_2p #(
+-    .WORDS   (512),
+-    .IF_PORT (1),
+-    .INDEX   (0)
++    .WORDS        (512),
++    .IF_PORT      (1),
++    .INDEX        (0),
++    .GATE_DATA    (2'b10),
++    .GATE_CAPTURE (2'b10)
+   ) u_fifo_in (
+     .clk_a        (clk_if),
+     .clk_b        (clk_core),
+@@ -147,14 +153,12 @@
      .a_ren        (1'b0),
      .a_addr       (in_fifo_a_addr),
      .a_din        (in_fifo_a_din),
@@ -86,7 +105,7 @@
      .b_dout       (in_fifo_b_dout),
      .scan_en      (scan_en),
      .clk_core     (clk_core),
-@@ -336,7 +335,9 @@
+@@ -336,7 +340,9 @@
  
    sram_2p #(
      .WORDS (1024),
@@ -97,7 +116,7 @@
    ) u_model0 (
      .clk_a        (clk_core),
      .clk_b        (clk_core),
-@@ -347,14 +348,12 @@
+@@ -347,14 +353,12 @@
      .a_ren        (1'b0),
      .a_addr       (model_a_addr[0]),
      .a_din        (model_a_din[0]),
@@ -112,7 +131,7 @@
      .b_dout       (model_b_dout[0]),
      .scan_en      (scan_en),
      .clk_core     (clk_core),
-@@ -367,7 +366,9 @@
+@@ -367,7 +371,9 @@
  
    sram_2p #(
      .WORDS (1024),
@@ -123,7 +142,7 @@
    ) u_model1 (
      .clk_a        (clk_core),
      .clk_b        (clk_core),
-@@ -378,14 +379,12 @@
+@@ -378,14 +384,12 @@
      .a_ren        (1'b0),
      .a_addr       (model_a_addr[1]),
      .a_din        (model_a_din[1]),
@@ -138,7 +157,7 @@
      .b_dout       (model_b_dout[1]),
      .scan_en      (scan_en),
      .clk_core     (clk_core),
-@@ -398,7 +397,9 @@
+@@ -398,7 +402,9 @@
  
    sram_2p #(
      .WORDS (1024),
@@ -149,7 +168,7 @@
    ) u_model2 (
      .clk_a        (clk_core),
      .clk_b        (clk_core),
-@@ -409,14 +410,12 @@
+@@ -409,14 +415,12 @@
      .a_ren        (1'b0),
      .a_addr       (model_a_addr[2]),
      .a_din        (model_a_din[2]),
@@ -164,7 +183,7 @@
      .b_dout       (model_b_dout[2]),
      .scan_en      (scan_en),
      .clk_core     (clk_core),
-@@ -429,7 +428,9 @@
+@@ -429,7 +433,9 @@
  
    sram_2p #(
      .WORDS (1024),
@@ -175,7 +194,7 @@
    ) u_model3 (
      .clk_a        (clk_core),
      .clk_b        (clk_core),
-@@ -440,14 +441,12 @@
+@@ -440,14 +446,12 @@
      .a_ren        (1'b0),
      .a_addr       (model_a_addr[3]),
      .a_din        (model_a_din[3]),
@@ -190,7 +209,7 @@
      .b_dout       (model_b_dout[3]),
      .scan_en      (scan_en),
      .clk_core     (clk_core),
-@@ -461,7 +460,9 @@
+@@ -461,7 +465,9 @@
    if (MODELS == 5) begin : g_model4
      sram_2p #(
        .WORDS (1024),
@@ -201,7 +220,7 @@
      ) u_model4 (
        .clk_a        (clk_core),
        .clk_b        (clk_core),
-@@ -472,14 +473,12 @@
+@@ -472,14 +478,12 @@
        .a_ren        (1'b0),
        .a_addr       (model_a_addr[4]),
        .a_din        (model_a_din[4]),
@@ -216,7 +235,7 @@
        .b_dout       (model_b_dout[4]),
        .scan_en      (scan_en),
        .clk_core     (clk_core),
-@@ -495,7 +494,9 @@
+@@ -495,7 +499,9 @@
  
    sram_2p #(
      .WORDS (256),
@@ -227,7 +246,7 @@
    ) u_weight0 (
      .clk_a        (clk_core),
      .clk_b        (clk_core),
-@@ -506,14 +507,12 @@
+@@ -506,14 +512,12 @@
      .a_ren        (1'b0),
      .a_addr       (weight_a_addr[0]),
      .a_din        (weight_a_din[0]),
@@ -242,7 +261,7 @@
      .b_dout       (weight_b_dout[0]),
      .scan_en      (scan_en),
      .clk_core     (clk_core),
-@@ -526,7 +525,9 @@
+@@ -526,7 +530,9 @@
  
    sram_2p #(
      .WORDS (256),
@@ -253,7 +272,7 @@
    ) u_weight1 (
      .clk_a        (clk_core),
      .clk_b        (clk_core),
-@@ -537,14 +538,12 @@
+@@ -537,14 +543,12 @@
      .a_ren        (1'b0),
      .a_addr       (weight_a_addr[1]),
      .a_din        (weight_a_din[1]),
@@ -268,7 +287,22 @@
      .b_dout       (weight_b_dout[1]),
      .scan_en      (scan_en),
      .clk_core     (clk_core),
-@@ -643,14 +642,12 @@
+@@ -630,9 +634,11 @@
+   );
+ 
+   sram_2p #(
+-    .WORDS   (512),
+-    .IF_PORT (2),
+-    .INDEX   (8)
++    .WORDS        (512),
++    .IF_PORT      (2),
++    .INDEX        (8),
++    .GATE_DATA    (2'b01),
++    .GATE_CAPTURE (2'b01)
+   ) u_fifo_out (
+     .clk_a        (clk_core),
+     .clk_b        (clk_if),
+@@ -643,14 +649,12 @@
      .a_ren        (1'b0),
      .a_addr       (out_fifo_a_addr),
      .a_din        (out_fifo_a_din),
@@ -283,7 +317,7 @@
      .b_dout       (out_fifo_b_dout),
      .scan_en      (scan_en),
      .clk_core     (clk_core),
-@@ -704,6 +701,7 @@
+@@ -704,6 +708,7 @@
      .clk_core       (clk_core),
      .core_apb_rst_n (core_apb_rst_n),
      .core_rst_n     (core_rst_n),
