@@ -71,6 +71,11 @@ set sram_leaf_pins    0
 # In the "delay" mode, where the nearest cell leaves a branch short or over
 # by more than the tolerance, a share of its leaves takes the next cell
 set sram_leaf_share   0
+# 1 spreads that share evenly over the branch's leaves rather than taking
+# the first ones, which belong to one port's pin registers
+set sram_leaf_share_spread 0
+# Widest span in um of the pins under one leaf delay cell, 0 for none
+set sram_leaf_span    0
 # Lead that the trim stage sets on the routed database at the slow corner,
 # where a release's layout runs it (release 1.0 does not)
 set sram_trim_aim     0.9

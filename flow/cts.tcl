@@ -193,7 +193,31 @@ proc net_driver {net} {
 
 # A leaf's clock pins in groups of at most the given number (none: one
 # group), split along x, each for a delay cell of its own
+# Pins split in halves across the longer side of their box until each
+# group holds at most the given number and spans at most the given width
+proc nearby_groups {placed most span} {
+  set xs [lmap entry $placed { lindex $entry 0 }]
+  set ys [lmap entry $placed { lindex $entry 1 }]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $placed] == 1 || (($most <= 0 || [llength $placed] <= $most) && max($width, $height) <= $span)} {
+    return [list [lmap entry $placed { lindex $entry 2 }]]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $placed]
+  set half   [expr {[llength $sorted] / 2}]
+  concat [nearby_groups [lrange $sorted 0 [expr {$half - 1}]] $most $span] \
+         [nearby_groups [lrange $sorted $half end] $most $span]
+}
+
 proc leaf_groups {loads most} {
+  if {$::sram_leaf_span > 0} {
+    set placed {}
+    foreach pin $loads {
+      lassign [[$::block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+      lappend placed [list $x $y $pin]
+    }
+    return [nearby_groups $placed $most [expr {int($::sram_leaf_span * [[ord::get_db_tech] getDbUnitsPerMicron])}]]
+  }
   if {$most <= 0 || [llength $loads] <= $most} {
     return [list $loads]
   }
@@ -447,7 +471,17 @@ foreach branch $built {
             set cells $leaf_cells($name)
             set count [expr {int(round(min(1.0, abs($miss) / abs($next - $delay)) * [llength $cells]))}]
             if {$count == 0} break
-            foreach cell [lrange $cells 0 [expr {$count - 1}]] {
+            # The leaves come in the order of the pin registers, one port's
+            # after the other's; a spread share takes every few of them
+            if {$sram_leaf_share_spread} {
+              set picked {}
+              for {set step 0} {$step < $count} {incr step} {
+                lappend picked [lindex $cells [expr {int(($step + 0.5) * [llength $cells] / $count)}]]
+              }
+            } else {
+              set picked [lrange $cells 0 [expr {$count - 1}]]
+            }
+            foreach cell $picked {
               [$block findInst $cell] swapMaster [$db findMaster $master]
             }
             set leaf_share($name) $count

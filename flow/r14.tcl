@@ -24,3 +24,17 @@ set sram_trim_ceiling   0.98
 # routes there ended at 108% of what detailed routing can fill. Setup repair
 # therefore swaps no pins, which also leaves the cones as synthesis built them.
 set setup_repair_options {-skip_pin_swap}
+
+# ---- clock tree ------------------------------------------------------------
+
+# The gated registers made port B's pin registers of u_model3 lead by 1.087
+# ns against port A's 0.915 ns on the same branch in the first release run:
+# the leaves' share of the next delay cell went to the first leaves in the
+# order of the pin registers, which put it on one port. The share is spread.
+set sram_leaf_share_spread 1
+
+# A delay cell drove its pin registers at 167 to 185 ps of clock slew at the
+# typical corner where they lay up to 115 um apart, over the limit of 150
+# ps, with five pins and with three alike. A delay cell takes pins within 40
+# um of each other, five at most as in release 1.2.
+set sram_leaf_span 40

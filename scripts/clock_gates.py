@@ -147,13 +147,15 @@ def main():
             fail(f"gate {gate} clocks no flop")
             continue
         gate_x, gate_y, _ = components[gate][1]
+        reach = 0.0
         for register in registers:
             gated[register] = gate
             x, y, _ = components[register][1]
             distance = math.hypot(x - gate_x, y - gate_y)
+            reach = max(reach, distance)
             if distance > worst[0]:
                 worst = (distance, gate, register)
-        print(f"gate  {gate:58s} {len(registers):4d} flops")
+        print(f"gate  {gate:58s} {len(registers):4d} flops, farthest {reach:6.1f} um")
     if worst[0] > args.reach_max:
         fail(f"gate reach: {worst[2]} lies {worst[0]:.1f} um from its gate {worst[1]} (at most {args.reach_max:.0f} um)")
     else:
@@ -172,19 +174,21 @@ def main():
         output = rates.get(f"{name}.Q")
         if clock is None or output is None:
             stop(f"no activity of {name}")
-        if clock < CORE_RATE:
+        # A gated flop's clock pin toggles with its gate, so it counts as gated
+        if name in gated or clock < CORE_RATE:
             continue
         core_flops += 1
-        if output <= args.quiet_share * clock / 2 and name not in gated:
+        if output <= args.quiet_share * clock / 2:
             quiet[group_of(name)] += 1
     for group, count in sorted(quiet.items(), key=lambda item: (-item[1], item[0])):
         print(f"quiet {group:58s} {count:4d}")
     total = sum(quiet.values())
     if total > args.quiet_max:
-        fail(f"quiet flops: {total} of {core_flops} clk_core flops on a free clock hold still (at most {args.quiet_max})")
+        fail(f"quiet flops: {total} of the {core_flops} clk_core flops on a free clock hold still "
+             f"(at most {args.quiet_max})")
     else:
-        passed(f"quiet flops: {total} of {core_flops} clk_core flops on a free clock hold still, in {len(quiet)} "
-               f"groups (at most {args.quiet_max})")
+        passed(f"quiet flops: {total} of the {core_flops} clk_core flops on a free clock hold still, in "
+               f"{len(quiet)} groups (at most {args.quiet_max})")
 
     print(f"clock_gates: {len(failures)} failed" if failures else "clock_gates: all passed")
     return 1 if failures else 0
