@@ -194,3 +194,39 @@ sequence could be read from it. It is recorded as not proved.
 - The checker's reset runs all clocks together, so it cannot express the
   specification's 200 ns reset with free-running clocks of different
   periods. Mutants 10 and 100 depend on exactly that.
+
+6. Release 1.4
+==============
+
+``signoff run signoff/aubisque_r14.toml`` draws its mutants from release
+1.4's gated sources. It caught 25 of 30 in the draw over all modules (bar 26,
+85%) and passed the control draw. The table gives the survivors of the draw
+over all modules. Four are the survivors of release 1.1's draw or their
+twins (section 3), and no valid test shows them for the same reasons. The
+bench may not change in release 1.4, and no run of it with other plusargs
+reaches any of the five, so the bar is missed and stands in
+``signoff/pending``.
+
+=====  ===============================================  ==========================================================
+No.    Change                                           Why no valid test shows it
+=====  ===============================================  ==========================================================
+1      ``u_model1``'s BIST gate clocked by the          The gate's registers take the falling edge, so every BIST
+       inverted clock                                   access of that macro and its compare pipeline move half a
+                                                        cycle earlier. The controller keeps every enable low for
+                                                        several cycles around ``BIST_EN``, the March reads come
+                                                        every other cycle and their capture register holds each
+                                                        word until the compare, and the March backgrounds are
+                                                        solid, so every output is unchanged. Only a timing check
+                                                        sees the half-cycle paths.
+11     ``u_ctx.in_flight`` loses its reset              As mutant 10 of section 3.
+12     ``symbol_eob`` stuck at 0 in ``decision_drop``   As mutant 11 of section 3.
+20     ``test_mode ? scan_tail : out_data_func`` with   As mutant 19 of section 3.
+       its select stuck at 0
+27     ``u_model2.range_pipe[2]`` stuck at 1            As mutant 93 of section 3: ``in_range`` is constant for a
+                                                        1024-word macro. In release 1.4 the bit is behind the
+                                                        BIST gate and holds its reset value until BIST starts,
+                                                        while the compare's own enables are low.
+=====  ===============================================  ==========================================================
+
+No mutant of the draw only holds a gate open. No proof was run on these
+five.

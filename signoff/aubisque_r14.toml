@@ -2,7 +2,7 @@
 # aubisque_r14.toml : sign-off of release 1.4, the clock-gated chip
 # ============================================================================
 
-include  = ["signoff/aubisque.limits.toml", "signoff/aubisque.common.toml", "signoff/aubisque.modes.toml"]
+include  = ["signoff/aubisque.limits.toml", "signoff/aubisque.common.toml"]
 name     = "aubisque-r14"
 design   = "build/r14/design.json"
 patience = 4
@@ -17,6 +17,27 @@ layout = "build/r14/layout"
 synth = "build/r14/synth/aubisque.v"
 def   = "$layout/$stage.def"
 gds   = "$layout/final.gds"
+
+# ---- modes ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+# ---- planted faults -------------------------------------------------------------
+
+# Release 1.4's wrapper is the patched copy, so the fault goes there
+[[fault]]
+patch = "tests/faults/r14_model_wen_stuck.patch"
+fails = "bench:run/test=mbist,seed=10"
 
 # ---- decks ------------------------------------------------------------------
 
