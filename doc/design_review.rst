@@ -220,12 +220,49 @@ H12    medium    A later net with the same branch delay gains no      Text: the 
                  inputs.                                                                                            rule
 =====  ========  ===================================================  ============================================  ===========================================
 
-6. Status
+6. Review of release 1.4
+========================
+
+Section 21 of the specification, the clock gates, was reviewed against the
+requirements and the sections that it changes (13.1, 15 and 19) by working
+concrete cases through the text. The review ran before any layout of the
+corrected netlist. Three trial layouts of the first netlist had been built
+to measure the flow's handling of the gates (release 1.4 record, section 2),
+and the function bench failed on that netlist for the cause of K1 while the
+review ran. Each finding is entered below in the same form.
+
+=====  ========  ===================================================  ============================================  ===========================================
+ID     Severity  Failing case                                         Fix                                           Cover
+=====  ========  ===================================================  ============================================  ===========================================
+K1     high      The capture gate's enable was built from the pin     RTL: a flop ``read_q`` on the free clock      The bench's twelve runs on the RTL and the
+                 registers, the read on the pins now, while the       notes the read that the macro samples and     final netlist, memory BIST and its planted
+                 macro samples them one edge later: a lone read's     opens the gate at the next edge (11 flops);   faults included
+                 word is never taken, and a burst loses its last      text: section 21.1.
+                 word. The input FIFO reads one word in six cycles,
+                 so every word is lost, and no March read is taken.
+K2     medium    The trim aims at 0.965 ns and leaves a branch up to  Settings: the trim aims at 0.94 ns with a     Clock report on the final layout, every
+                 its tolerance off the aim, and the changed nets are  ceiling of 0.98 ns; text: section 21.6.      branch, ``clk_if`` included
+                 routed again after it, so a branch can end over the
+                 window's 1.0 ns.
+K3     low       With its clock held high the gate's latch keeps its  Text: each gated clock is known from its      Reset-from-X simulation, every gated clock
+                 power-up value, so "known within half a cycle"       clock's first low phase after the reset,      known from one ``clk_if`` cycle after the
+                 holds only while the clock runs.                     which the 200 ns reset with running clocks    resets fall
+                                                                      covers (section 21.5).
+K4     low       ``bist_addr_q`` and ``bist_data_q`` are never        Text: these registers hold their power-up     Reset-from-X simulation; the bench on the
+                 loaded in functional use, and the capture            values in functional use, and only the        RTL and the final netlist
+                 registers hold the last read, so "every register     ports and the register map behave as in
+                 behaves as in release 1.1" does not hold.            release 1.1 (sections 21 and 21.1).
+K5     low       The bit-mask registers on ``clk_core`` number 512    Text: section 21.2.                           None (text)
+                 (one ``clk_core`` port in each FIFO), not 448.
+=====  ========  ===================================================  ============================================  ===========================================
+
+7. Status
 =========
 
 The table gives where each finding stands on the routed chip of release 1.0,
 for the E rows on that of release 1.1, for the G rows on that of release
-1.2, and for the H rows on that of release 1.3.
+1.2, for the H rows on that of release 1.3, and for the K rows on that of
+release 1.4.
 A finding is closed when its covering test or run has passed.
 
 =====  ======  ======================================================================
@@ -305,4 +342,14 @@ H11    closed  section 20.10 keeps the half condition and states the buffer
 H12    closed  SRAM inputs 1,101 against 1,298, flop data and scan inputs in the
                SRAM wrappers 722 against 803, on the release layout against the
                best layout on release 1.2's rule
+K1     closed  the bench's runs pass on the RTL and on the final netlist of release
+               1.4 (sign-off bench and gatesim), memory BIST and its planted
+               faults included; the workload gives 17.115 again
+K2     closed  clock report leads 0.851 to 0.970 ns on every branch of the release
+               layout, the trim aiming at 0.94 ns under a ceiling of 0.98 ns
+K3     closed  section 21.5 states the stopped clock; the reset-from-X simulation
+               finds all 29 gated clocks known from 20 ns after the resets fall,
+               on the RTL and the final netlist
+K4     closed  sections 21 and 21.1 corrected; the reset-from-X simulation passes
+K5     closed  section 21.2 gives 512 and 64
 =====  ======  ======================================================================

@@ -1334,3 +1334,300 @@ Spare clusters                                 every one unused,      103 of 103
                                                every flop within      130.6 um
                                                150 um of one
 =============================================  =====================  =====================  ==================
+
+21. Release 1.4
+===============
+
+Release 1.4 is release 1.1's function at 103 MHz with clock gates on the
+registers that load rarely, laid out again on release 1.2's die, pads, bond
+pads and pinout, so that package, board and host software stay as they are.
+``CONFIG`` reads 0x15, every port and every register of the register map
+behaves as in release 1.1, and the workload's output stream and cycle count
+are release 1.2's. The 120 MHz
+grade of section 20 is not rebuilt with the gates.
+
+Release 1.2's power check gives 122.6 mW on the workload. Of its 5,794 flops,
+about a third take every edge of ``clk_core`` while their contents never
+change in the workload: the SRAM wrappers' bit-mask, BIST, write-data and
+capture registers, the BIST controller and the APB status snapshot. Their
+clock pins and the clock tree leaves behind them draw most of the power that
+release 1.4 recovers. The analysis behind the choice of groups is the release
+1.4 clock gating report in ``runs/``.
+
+21.1 Gated registers
+--------------------
+
+Each gate is a kit integrated clock gate with a test enable
+(``sg13g2_slgcp_1``), instantiated behind the ``clock_gate`` wrapper. Its
+latch takes the enable while the clock is low, so the gated clock carries
+whole pulses only. The table lists the 29 gates. A wrapper row stands for
+each SRAM wrapper of that kind, and a gate is only on a ``clk_core`` port.
+
+=====================  ==================  ===========  ==========================================  =========
+Gate                   Wrappers or unit    Clock        Enable                                      Flops
+=====================  ==================  ===========  ==========================================  =========
+``u_bist_gate``        all nine SRAMs      clk_core     ``mbist_bus.hold``                          49 to 83
+``g_b_data_gate``      models, weights,    clk_core     port B write enable loaded with the pins    32
+                       input FIFO
+``g_a_data_gate``      output FIFO         clk_core     port A write enable loaded with the pins    32
+``g_a_capture_gate``   models, weights,    clk_core     ``read_q``, a read sampled by the macro     32
+                       output FIFO
+``g_b_capture_gate``   input FIFO          clk_core     ``read_q``, a read sampled by the macro     32
+``u_gate``             ``u_mbist``         clk_core     ``mbist_en`` synchronized, or not IDLE      167
+``u_snapshot_gate``    ``u_apb``           clk_core     snapshot take                               29
+=====================  ==================  ===========  ==========================================  =========
+
+The BIST gate of a wrapper clocks its BIST pin registers (``bist_en_q``,
+``bist_men_a_q``, ``bist_men_b_q``, ``bist_wen_q``, ``bist_ren_q``,
+``bist_addr_q``, ``bist_data_q``), the compare pipeline (``range_pipe``,
+``fail_q``) and, in the FIFO wrappers, ``g_if_seq.bist_dout`` and
+``g_if_seq.done_q``. ``mbist_bus.hold`` rises when the controller leaves IDLE
+and holds until reset, so these registers run through the whole BIST. In
+functional use they hold their reset values, and ``bist_addr_q``,
+``bist_data_q`` and ``bist_dout``, which have no reset, hold their power-up
+values. Their pins are read only with ``BIST_EN`` and a BIST memory enable,
+which reset clears.
+
+A data gate clocks a port's write-data pin register (``a_din_q`` or
+``b_din_q``) in the cycles that load a write enable, functional or test, into
+the pin registers, since the macro reads its data pins only in a write. Model
+and weight port A writes in nearly every cycle and keeps its data register
+on the free clock.
+
+The FIFOs' ``clk_if`` ports (input FIFO port A, output FIFO port B) take no
+gate. The tree builder balances a gate's branch with the free leaves of its
+clock, so that gates on ``clk_if`` delayed the whole ``clk_if`` tree: in the
+first layout with them its input port registers took the clock 1.854 ns
+after the pad, over the 1.8 ns of section 15, for 0.39 mW of savings (est.).
+
+The macro samples its pins at its clock edge one cycle after the pin
+registers load them, since its clock leads theirs (section 15), and its read
+data is taken at the edge after that. A capture gate therefore clocks
+``a_dout`` or ``b_dout`` at the edge after the macro sampled a read, through
+the functional pins or, on a ``clk_core`` port, the BIST pins. The read is
+noted in ``read_q``, a flop with reset on the port's free clock, one for each
+of the nine capture gates. Model and weight port B reads in nearly every cycle and keeps
+its capture register on the free clock. Between reads a capture register
+holds the last read word, where release 1.1 took the macro's output at every
+edge, which holds the same word until the next read. The enables are:
+
+- data, port A: ``a_test_select ? a_test_wen : a_wen``, the value that the
+  write enable pin register loads at the same edge, and likewise for B
+- capture, port A: ``read_q``, which loads ``(A_MEN & a_ren_q) | (bist A_MEN
+  & bist_ren_q)``, the second term only where port A runs on ``clk_core``,
+  with both memory enables as they reach the macro (low while ``scan_en`` is
+  high)
+
+The BIST controller's gate clocks every register of ``mbist_ctrl`` but the
+``mbist_en`` synchronizer. In IDLE without ``mbist_en`` none of them would
+load a new value in release 1.1 apart from bus fields that no wrapper uses
+while ``hold`` is low, so the gate opens with the synchronized ``mbist_en``
+and stays open until reset. The snapshot gate clocks the 29 flops of the APB
+status snapshot in the cycle that takes it (``request_sync != acknowledge``),
+which is the load enable of release 1.1.
+
+21.2 Removed bit-mask registers
+-------------------------------
+
+Every wrapper's bit-mask inputs were tied to all ones in release 1.1, and
+the test sources put all ones there too, so the 576 bit-mask pin registers
+(``a_bm_q`` and ``b_bm_q`` of nine wrappers, 512 of them on ``clk_core`` and
+64 on ``clk_if``) held all ones in every mode. Release 1.4 removes them with the wrapper's
+mask inputs and ties the macros' ``A_BM`` and ``B_BM`` pins high, as
+``A_BIST_BM`` and ``B_BIST_BM`` already were. A tied pin has no hold
+requirement, so the hold buffers of those pins go with them.
+
+21.3 Instantiated gates
+-----------------------
+
+The gates are instantiated in the RTL rather than inferred by synthesis from
+load enables, for these reasons:
+
+- Synthesis keeps every register by name for the equivalence and RTL checks,
+  and under that policy it infers no gate, so the enables would stay
+  feedback multiplexers.
+- Most enables are not load enables of release 1.1's RTL. The BIST and
+  controller registers load in every cycle there, and the capture registers
+  load the macro's output every cycle whatever was read.
+- The test enable pin is wired to ``scan_en`` in the source, where the scan
+  shift simulation and the equivalence check see it, rather than by a
+  netlist edit.
+- Each gate serves a known set of registers placed together, which the
+  layout can keep next to them.
+
+Synthesis keeps the instantiated cells, and the equivalence check compares
+the same gate cells on both sides, so it needs no hints. A mutant that only
+holds a gate open changes no output and survives. Each such survivor is
+listed with the proof that the outputs do not change.
+
+21.4 Test
+---------
+
+The test enable of every gate is ``scan_en``. In shift every gate is open and
+every flop of the chains takes the shift clock. In capture (``scan_en`` low)
+a gate follows its functional enable, so the enable logic is observed through
+the registers behind the gate, and the gates take part in the testability
+measures of section 13.3 like any other logic. This replaces section 13.1's
+statement that the clocks have no gating. The chains are stitched as in
+section 13.1, with each flop grouped by the clock above its gate, so a chain
+passes between gated and free flops of one clock without a lockup latch.
+Every gate opens from its clock's low phase, and the tree builder balances
+the gated leaves with the free ones, so shift hold is judged by the shift
+mode's timing like any other path.
+
+Memory BIST opens the BIST gates (``mbist_bus.hold``) and the controller's
+gate for the whole run. The capture registers of the clk_core ports open on
+BIST reads through either set of pins, and the data registers on every BIST
+write through the functional pins.
+
+21.5 Reset
+----------
+
+Every enable is a function of registers with an asynchronous reset
+(``mbist_bus.hold``, the controller's state, the synchronized ``mbist_en``,
+the capture gates' ``read_q``, the core's write enables and the APB handshake
+registers) and of ``scan_en``. A reset sets each of these at once, and the
+gate's latch, open while its clock is low, takes the known enable in the
+first low phase of its clock after the reset is asserted. Each reset is held
+for at least 200 ns with its clocks running (section 2.2), which covers 20
+``clk_core`` cycles, so every gated clock is known before the reset ends.
+While a clock is stopped high the latch keeps its power-up value, and its
+gated clock may be unknown until that clock's first low phase. The four-state
+reset simulation checks each gated clock for an unknown value from 20 ns
+after the resets fall.
+
+21.6 Clock tree and SRAM leads
+------------------------------
+
+A gate's clock pin is a sink of its clock's register tree, and the tree
+builder gives each gated net a tree of its own below the gate and balances
+it with the free leaves. The gate is placed with its registers, since they
+lie in one wrapper or unit. The SRAM clock pins and their branches are never
+gated. The pin registers of a port that sit behind a gate (BIST and data
+pin registers) count for the port's lead like the free ones: the tree stage
+finds a branch's taps on the nets above the gate, and the lead is the
+port's clock arrival against the mean of the late arrivals of all its pin
+registers on the port's own clock, as the clock report measures it. The
+trim stage takes the same registers and the same measure (late arrivals
+with the 5% derates) on every branch, ``clk_if`` included. It aims at 0.94
+ns and leaves a branch within 0.03 ns of that unless a port leads by more
+than 0.98 ns, so that a branch that the trim leaves at the edge of its band,
+and the nets that are routed again after it, stay under the window's upper
+end. The window stays at 0.6 to 1.0 ns.
+
+21.7 Enable timing
+------------------
+
+The gate's setup and hold checks are ordinary checks of the timing of every
+mode and corner at the gate's clock pin. A gate's clock arrives earlier than
+its registers' by the insertion of its own tree, about 0.2 to 0.5 ns at the
+slow corner for 29 to 167 registers, so an enable launched from a register
+on the same tree has 9.708 - 0.3 (uncertainty) - 0.5 - 0.15 (gate setup) =
+8.8 ns at the slow corner, less 5% derate. The longest enable,
+``mbist_bus.hold`` from the controller to the farthest SRAM wrapper, crosses
+about 2.5 mm. Hold at a gate is the launching register's clock-to-output
+after the later clock of the registers, so it clears without buffers.
+
+21.8 Group size and free registers
+----------------------------------
+
+A gate costs about as much clock pin power as two flops, so a group gets a
+gate only with eight bits or more. These registers keep the free clock:
+
+- the synchronizers' stages, whose crossing rules allow no gating
+- registers that load in most cycles (pipeline stages, model and weight port
+  A data and port B capture)
+- groups under eight bits that load rarely, such as single flags
+- the spare flops, which take the clock so that a metal-only change can use
+  them
+
+21.9 Power and static drop
+--------------------------
+
+The estimate starts from release 1.2's power check on the workload, group by
+group, as the release 1.4 clock gating report in ``runs/`` derives it. The
+removed bit-mask registers drew 2.47 mW. The 1,291 flops behind the gates
+draw their clock pins' power only while their enables are open, which is in
+17% of the cycles at the input FIFO's capture gate, 8% at the snapshot gate
+and in under 2% at every other gate on the workload, and that saves 5.81 mW.
+The clock tree's leaves behind the gates and the removed registers stop with
+them, about 3.8 mW of the tree's 11.95 mW when the tree is spread evenly over
+its sinks. The 29 gates draw about 0.13 mW and the nine ``read_q`` flops
+about 0.04 mW.
+
+=====================================  ==============  ==================
+Group                                  Release 1.2     Release 1.4 (est.)
+=====================================  ==============  ==================
+Macros                                 69.04 mW        69.04 mW
+Sequential                             30.10 mW        21.8 mW
+Clock tree and gates                   11.95 mW        8.2 mW
+Combinational                          7.78 mW         7.78 mW
+Pads                                   3.74 mW         3.74 mW
+Total                                  122.6 mW        about 110.6 mW
+=====================================  ==============  ==================
+
+Static drop scales with the workload's power on release 1.2's grid, which
+gives about 0.78% on VDD and 0.87% on VSS at the workload and 1.09% at 1.25
+times its power, against the limits of 1.6% and 2% (est.).
+
+21.10 Layout
+------------
+
+Release 1.4's layout is release 1.2's flow on the gated netlist with these
+differences, set in a settings file of its own read after release 1.2's, so
+that releases 1.0 to 1.3 are rebuilt unchanged:
+
+- The flow's passes over clocks look through a gate to the net above it:
+  scan stitching groups flops by that clock (section 21.4), the spare flops
+  join the free clock of their nearest flop, and the tree stage counts the
+  pin registers behind a gate with the port's free ones and finds taps above
+  the gate (section 21.6). A design without gates is laid out as before.
+- The trim stage measures each lead as the clock report does, over the pin
+  registers on the port's own clock, and aims at 0.94 ns (section 21.6).
+- Setup repair swaps no pins and leaves the logic cones as synthesis built
+  them. On the gated netlist the tree stage's repair rebuilt the mixer's
+  cones between the two weight SRAMs into some 1,800 cells more than in
+  release 1.2, and the global routes there reached 108% of what detailed
+  routing can fill (release 1.4 record, section 2).
+- The routed DEFs that sign-off reads list each net's wires so that every
+  wire starts at a point of the wires before it. The geometry is the
+  router's. In the router's own order one spare tie net ended a wire where
+  an earlier one began, and sign-off's extraction left that wire apart from
+  the net.
+
+The macro placement, the power grid, the SRAM lead scheme of section 19.2
+and the hold repair of section 19.3 are kept.
+
+21.11 Targets
+-------------
+
+The table gives release 1.4's targets with release 1.2's figure.
+
+=============================================  =====================  =====================  ==================
+Figure                                         Release 1.4            Release 1.2            Expected
+=============================================  =====================  =====================  ==================
+Power on the workload                          at most 115.0 mW       122.6 mW               about 110.6 mW
+Worst setup, every mode and corner, gates      at least +1.300 ns     +1.498 ns              as in 1.2
+Worst hold, every mode and corner              at least +0.100 ns     +0.103 ns              as in 1.2
+Routed wire                                    at most 2,650,000 um   2,512,918 um           less than 1.2
+Workload throughput                            17.115, same cycles    17.115                 17.115
+Static drop at the workload                    within 1.6% per rail   0.869%, 0.968%         0.78%, 0.87%
+Final global-route overflow                    at most 10 tracks,     1 track, 94%
+                                               no area over 100%
+Standard cells without fill and decap          at most 34,500         33,347                 about 32,800
+Hold buffers                                   at most 2,100          2,056                  fewer, no mask pins
+Quiet ``clk_core`` flops on a free clock       at most 170            1,906                  158, and eight
+                                                                                             ``read_q``
+SRAM clock lead (clock report, slow)           within 0.6 to 1.0 ns   0.789 to 0.997 ns      0.91 to 0.97 ns
+Clock slew at register clock pins (typical)    at most 150 ps         135.9 ps
+Scan                                           0 flops outside,       0, 722 to 732 flops
+                                               eight chains within
+                                               10%, every gate open
+                                               in shift
+Spare clusters                                 every one unused,      103 of 103 unused,
+                                               every flop within      130.6 um
+                                               150 um of one
+=============================================  =====================  =====================  ==================
+
+A quiet flop is one whose output changes at most once in 10,000 cycles of
+its clock on the workload, and the spare flops are not counted.

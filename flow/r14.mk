@@ -121,6 +121,35 @@ signoff-r14: $(R14_DESIGN)
 signoff-function-r14: $(R14_DESIGN)
 	signoff run $(R14_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function-r14
 
+# The gates' enable checks in every mode at the slow and fast corners, on
+# the parasitics of the release's sign-off, one corner loaded at a time
+R14_SIGNOFF_DIR = build/signoff/aubisque-r14
+
+.PHONY: r14-gate-timing
+r14-gate-timing:
+	@mkdir -p $(R14_OWN_DIR)/gate_timing
+	@failed=0; for corner in slow fast; do \
+	    case $$corner in slow) libs="$(CLOCK_LIBS_slow)"; spef=slow_1p08V_125C;; \
+	                     fast) libs="$(CLOCK_LIBS_fast)"; spef=fast_1p32V_m40C;; esac; \
+	    for mode in func shift bist; do \
+	        report=$(R14_OWN_DIR)/gate_timing/$${mode}_$$corner.rpt; \
+	        CORNER=$$corner DB=$(R14_LAYOUT_DIR)/final.odb LIBERTY="$$libs" SDC=constraints/$$mode.sdc \
+	            SPEF=$(R14_SIGNOFF_DIR)/parasitics/$$spef.spef timeout 600 $(PNR) -exit scripts/gate_timing.tcl \
+	            > $$report 2>&1 || failed=1; \
+	        grep '^gate_timing:' $$report || { tail -n 5 $$report; failed=1; }; \
+	    done; \
+	done; \
+	exit $$failed
+
+# Release 1.2's worst SRAM read on the same measure, to set beside 1.4's
+.PHONY: r12-sram-read
+r12-sram-read:
+	@mkdir -p $(R14_OWN_DIR)/gate_timing
+	GATES=0 CORNER=slow DB=$(R12_LAYOUT_DIR)/final.odb LIBERTY="$(CLOCK_LIBS_slow)" SDC=constraints/func.sdc \
+	    SPEF=build/signoff/aubisque-r12/parasitics/slow_1p08V_125C.spef timeout 600 $(PNR) -exit scripts/gate_timing.tcl \
+	    > $(R14_OWN_DIR)/gate_timing/r12_func_slow.rpt 2>&1 || { tail -n 5 $(R14_OWN_DIR)/gate_timing/r12_func_slow.rpt; exit 1; }
+	@grep '^gate_timing:' $(R14_OWN_DIR)/gate_timing/r12_func_slow.rpt
+
 # ---- continuous integration ------------------------------------------------------
 
 R14_CI_VARS = SCAN_NETLIST=$(R14_LAYOUT_DIR)/aubisque_placed.v SCAN_CHAINS=$(R14_LAYOUT_DIR)/scan_chains.txt \

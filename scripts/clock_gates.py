@@ -10,25 +10,13 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-from check_floorplan import def_sections, read_components, read_nets
+from check_floorplan import def_sections, fail, failures, passed, read_components, read_nets
 
 GATE      = re.compile(r"sg13g2_slgcp_\d+$")
 FLOP      = re.compile(r"sg13g2_s?df\w+$")
 PASSING   = re.compile(r"sg13g2_(buf|inv|dlygate)\w*$")
 ACTIVITY  = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 CORE_RATE = 1.5e8
-
-failures = []
-
-
-def fail(message):
-    failures.append(message)
-    print(f"FAIL  {message}")
-
-
-def passed(message):
-    print(f"ok    {message}")
-
 
 def stop(message):
     sys.exit(f"clock_gates: {message}")

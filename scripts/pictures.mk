@@ -42,8 +42,9 @@ congestion-pictures:
 	$(call congestion_picture,congestion_r11,$(PICTURES_R11),)
 	$(call congestion_picture,congestion_r12,$(R12_LAYOUT_DIR),$(R12_SETTINGS))
 	$(call congestion_picture,congestion_r13,$(R13_LAYOUT_DIR),$(R13_SETTINGS))
+	$(call congestion_picture,congestion_r14,$(R14_LAYOUT_DIR),$(R14_SETTINGS))
 
-# Layout pictures of releases 1.2 and 1.3, the README's being the newest:
+# Layout pictures of releases 1.2, 1.3 and 1.4, the README's being the newest:
 # the flow's final picture, reduced to 800 pixels and 64 colors
 .PHONY: routed-picture
 
@@ -58,3 +59,4 @@ routed-picture:
 	@mkdir -p $(PICTURES_DIR)
 	$(call routed_picture,$(R12_LAYOUT_DIR),aubisque_r12_routed)
 	$(call routed_picture,$(R13_LAYOUT_DIR),aubisque_r13_routed)
+	$(call routed_picture,$(R14_LAYOUT_DIR),aubisque_r14_routed)
