@@ -41,6 +41,20 @@ aubisque-r12,setup_slack_ns,1.49837
 aubisque-r12,synth_cells,23421
 aubisque-r12,timed_endpoints,47075
 aubisque-r12,wire_length_um,2.51292e+06
+aubisque-r14,bench_qualities_per_us,17.115
+aubisque-r14,cell_area_um2,599271
+aubisque-r14,core_area_um2,5.28191e+06
+aubisque-r14,die_area_um2,9.51722e+06
+aubisque-r14,excepted_endpoints,7520
+aubisque-r14,exceptions,24
+aubisque-r14,hold_slack_ns,0.11384
+aubisque-r14,max_delays_ns,9.708
+aubisque-r14,period_ns,9.708
+aubisque-r14,power_mw,110.916
+aubisque-r14,setup_slack_ns,1.57962
+aubisque-r14,synth_cells,22781
+aubisque-r14,timed_endpoints,44349
+aubisque-r14,wire_length_um,2.52333e+06
 aubisque120,bench_qualities_per_us,19.938
 aubisque120,cell_area_um2,636876
 aubisque120,core_area_um2,5.28191e+06
