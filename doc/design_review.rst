@@ -241,7 +241,7 @@ K1     high      The capture gate's enable was built from the pin     RTL: a flo
                  word. The input FIFO reads one word in six cycles,
                  so every word is lost, and no March read is taken.
 K2     medium    The trim aims at 0.965 ns and leaves a branch up to  Settings: the trim aims at 0.94 ns with a     Clock report on the final layout, every
-                 its tolerance off the aim, and the changed nets are  ceiling of 0.98 ns; text: section 21.6.      branch, ``clk_if`` included
+                 its tolerance off the aim, and the changed nets are  ceiling of 0.98 ns; text: section 21.6.       branch, ``clk_if`` included
                  routed again after it, so a branch can end over the
                  window's 1.0 ns.
 K3     low       With its clock held high the gate's latch keeps its  Text: each gated clock is known from its      Reset-from-X simulation, every gated clock

@@ -251,8 +251,44 @@ since the model clear between blocks takes about 530 ``clk_core`` cycles
 ns or slower, and the interface and APB clocks stay at 20 ns and 40 ns. The
 grade is signed off at 8.333 ns alone.
 
-9. Open items
-=============
+9. Release 1.4
+==============
+
+Release 1.4 is release 1.1's function with clock gates, laid out on release
+1.2's die, pads, bond pads and pinout. Supplies, port timing, the reset
+rules and the register map are release 1.2's, and ``CONFIG`` reads 0x15, so
+package, board and host software stay as they are. The table gives the
+figures that differ, from the release's recorded sign-off
+(``runs/release_1p4.rst``, section 7).
+
+==========================================  ======================  ======================
+Figure                                      Release 1.2             Release 1.4
+==========================================  ======================  ======================
+Power on the workload                       122.6 mW                110.9 mW
+Static drop at the workload, VDD and VSS    0.869%, 0.968%          0.800%, 0.854%
+Static drop at 1.25 times the workload      1.09%, 1.21%            1.00%, 1.07%
+Clock gates                                 none                    29, on ``clk_core``
+Flops                                       5,794                   5,227
+==========================================  ======================  ======================
+
+For test, these differ from release 1.2:
+
+- Every gate's test enable is ``scan_en``, so shift clocks every flop of the
+  chains. In capture (``scan_en`` low) a gate follows its functional enable,
+  so a pattern that expects a gated register to load must also set its
+  enable through the chains.
+- The chains are 651 to 662 flops long (722 to 732 in release 1.2), and a
+  chain passes between gated and free flops of one clock without a lockup
+  latch.
+- Memory BIST opens the BIST registers' gates for the whole run. The run's
+  length and its results read as in release 1.2.
+- The SRAMs' mask pins are tied high, as their BIST mask pins were, so no
+  pattern reaches them.
+- The scan, BIST and bench runs of the release pass on its final netlist
+  (record, section 7).
+
+10. Open items
+==============
 
 The items below are open at release 1.0.
 

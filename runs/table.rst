@@ -61,6 +61,14 @@ release_1p3 t5              ECO stage   uncommitted   n/r        n/r        n/r 
 release_1p3 t6 record       GDS         0d790a4       +0.292     0.000      +0.103     10        0      640,817     33,761
 release_1p3 t8 release      GDS         1845d17       +0.423     0.000      +0.101     9         0      636,876     33,540
 release_1p3 t9              routed      uncommitted   n/r        n/r        n/r        10        n/r    n/r         33,624
+release_1p4 t1              routed      uncommitted   +1.626     0.000      +0.150     179       n/r    n/r         32,674
+release_1p4 t2              routed      uncommitted   +1.794     0.000      +0.149     241       n/r    n/r         33,140
+release_1p4 t3              routed      uncommitted   +1.635     0.000      +0.150     111       n/r    n/r         32,860
+release_1p4 t4              GDS         uncommitted   +1.391     0.000      +0.145     1         0      n/r         33,261
+release_1p4 t5              routed      uncommitted   +1.391     0.000      +0.145     1         n/r    n/r         33,261
+release_1p4 t7              routed      uncommitted   +1.485     0.000      +0.148     5         n/r    n/r         32,149
+release_1p4 t8              routed      uncommitted   +1.488     0.000      +0.148     7         n/r    n/r         32,354
+release_1p4 t9 release      GDS         2599ea4       +1.580     0.000      +0.114     4         0      599,271     32,765
 ==========================  ==========  ============  =========  =========  =========  ========  =====  ==========  =========
 
 Records:
@@ -94,6 +102,11 @@ Records:
   the release layout. The instances of t9, t14 and the probes are counted at
   the ECO stage, before the extracted hold round, and the overflow of t12
   and t13 is from t13's settings rebuilt to the route stage.
+- ``release_1p4.rst``: release 1.4, its trials t1 to t9 and its sign-off;
+  the slack and hold of the trials are the flow's own on sign-off's
+  extracted parasitics at the hold stage (hold at the fast corner), t4's
+  DRC count is from a sign-off run whose sources changed while it ran, t6
+  was stopped in its tree stage, and t9 is the release layout, signed off.
 - ``release_1p3.rst``: the 120 MHz grade, its trials t1 to t9 and its
   sign-off; the slack of t1 and t2 is from sign-off runs of the timing
   checks alone, t5 was built to the ECO stage only, t7 was stopped in its
