@@ -1584,6 +1584,13 @@ that releases 1.0 to 1.3 are rebuilt unchanged:
   the gate (section 21.6). A design without gates is laid out as before.
 - The trim stage measures each lead as the clock report does, over the pin
   registers on the port's own clock, and aims at 0.94 ns (section 21.6).
+- The leaves' share of the next delay cell (section 19.2) is spread over a
+  branch's leaves rather than taken from the first ones, which belong to
+  one port's pin registers, and a leaf delay cell takes pins within 40 um of
+  each other, five at most. With the share on one port, ``u_model3``'s port
+  B led by 1.087 ns against port A's 0.915 ns on the same branch, and delay
+  cells on pins 115 um apart drove them at up to 185 ps of clock slew at
+  the typical corner (release 1.4 record, section 2).
 - Setup repair swaps no pins and leaves the logic cones as synthesis built
   them. On the gated netlist the tree stage's repair rebuilt the mixer's
   cones between the two weight SRAMs into some 1,800 cells more than in
