@@ -561,9 +561,9 @@ the strict antenna deck, ``make signoff`` and CI beside it.
 ======================
 
 CI (``.ci/run``) from a clean clone of ``8723900`` with an empty
-``HOME`` passed in 18 minutes 20 seconds, with ``make signoff``, the
-release sign-off run and the strict antenna deck beside it; it was not run
-on an idle machine. It now takes release 1.4's function sign-off and its
+``HOME`` passed in 18 minutes 20 seconds with ``make signoff``, the release
+sign-off run and the strict antenna deck beside it, and again in 11 minutes
+16 seconds from another clean clone alone on the machine. It now takes release 1.4's function sign-off and its
 placement checks in place of the grade's (the grade's bench at 8.333 ns
 stays).
 
@@ -572,7 +572,26 @@ and an empty ``HOME``, started at 05:21 and built the five layouts by 05:53
 (32 minutes, with the release sign-off run and CI beside it). Their final
 DEFs are those of the releases: ``a1f82fad`` (1.0), ``222ec1d9`` (1.1),
 ``0b126576`` (1.2), ``2e45dd79`` (1.3) and ``711db98c`` (1.4), so the flow's
-changes for release 1.4 leave the earlier releases as they were.
+changes for release 1.4 leave the earlier releases as they were. The
+sign-offs then ran in their two chains and the own checks beside them. The
+target ended with exit 0 at 07:40, in 2 hours 19 minutes, within the
+machine's memory:
+
+===========  ==========================================  ==========================
+Release      Sign-off                                    Own checks
+===========  ==========================================  ==========================
+1.0          SIGNOFF PASS, 31 checks                     pass
+1.1          SIGNOFF PASS, 32 checks                     pass, routes and timing
+                                                         through the change
+1.2          SIGNOFF PASS, 32 checks                     pass, targets "passed, 1
+                                                         open"
+1.3          SIGNOFF PASS, 32 checks                     pass, targets "all passed"
+1.4          SIGNOFF OPEN, 31 checks, the mutant bar     pass, targets and gate
+             open                                        checks "all passed"
+===========  ==========================================  ==========================
+
+The release sign-off run, CI and the strict antenna deck ran beside it for
+its first 40 minutes.
 
 9. Not done or open
 ===================
@@ -592,8 +611,6 @@ changes for release 1.4 leave the earlier releases as they were.
 - The forwarding hits on the model and weight reads were not counted, so
   the SRAM reads whose data the forwarding path replaces were left as they
   are (clock gating report, section 6).
-- CI's 18 minutes were measured on a loaded machine; an idle run was not
-  made.
 - The 120 MHz grade keeps release 1.3's layout and items; it is not rebuilt
   with the gates.
 
