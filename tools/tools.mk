@@ -149,6 +149,11 @@ define simulate_check
 $(SIM) sim -nospecify --threads 4 --top $(2) -f $(3) $(if $(4),-I $(4)) > $(1) 2>&1
 endef
 
+# ---- output comparison ------------------------------------------------------
+
+# One bench run of scripts/output_compare.py, which fills in the braces
+SIM_COMPARE = $(SIM) sim --threads 1 --top {bench_top} --top {trace_top} -f {files} {plusargs}
+
 # ---- mutant proofs ----------------------------------------------------------
 
 -include tools/mutants.mk
