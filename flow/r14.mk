@@ -156,6 +156,29 @@ R14_CI_VARS = SCAN_NETLIST=$(R14_LAYOUT_DIR)/aubisque_placed.v SCAN_CHAINS=$(R14
               SCAN_DIR=$(R14_OWN_DIR)/scan_shift_placed OWN_DIR=$(R14_OWN_DIR) \
               XCHECK_NETLIST=$(R14_SYNTH) XCHECK_RTL="$(R14_RTL_FILES)" XCHECK_GATES=$(R14_GATES)
 
+# ---- surviving mutant against the chip outputs ------------------------------------
+
+# The bench's runs on release 1.4's sources and on a copy with survivor 1 of
+# the release's mutant draw (u_model1's BIST gate on the inverted clock),
+# every chip output compared at every change. The macro's BIST pins must
+# move, or the patch did not take effect.
+R14_COMPARE_DIR = $(R14_DIR)/output_compare
+R14_COMPARE     = python3 scripts/output_compare.py --design $(R14_DESIGN) --simulator '$(SIM_COMPARE)' \
+                  --library build/models/cells.v tb/clock_gate_cell.v
+R14_BIST_PINS   = $(foreach port,A B,$(addprefix u_core.u_model1.g_macro.u_macro.$(port)_BIST_,EN MEN WEN REN ADDR DIN))
+
+.PHONY: r14-survivor-outputs r14-survivor-outputs-fault
+
+r14-survivor-outputs: $(R14_DESIGN) build/models/cells.v
+	$(R14_COMPARE) --patch tests/mutants/r14_01_model1_bist_gate_clock.patch --probe $(R14_BIST_PINS) \
+	    --probe-clock clk_core --out $(R14_COMPARE_DIR)/survivor1
+
+# Mutant 91 of the draw, which the bench caught, holds the output FIFO's BIST
+# read enable low, so the outputs must differ
+r14-survivor-outputs-fault: $(R14_DESIGN) build/models/cells.v
+	@$(call expect_failure,survivor-outputs,$(R14_COMPARE) --patch tests/mutants/r14_91_fifo_out_bist_b_men.patch \
+	    --out $(R14_COMPARE_DIR)/mutant91,outputs differ)
+
 .PHONY: r14-ci r14-early
 
 r14-ci: r14-place
@@ -163,6 +186,7 @@ r14-ci: r14-place
 	$(MAKE) --no-print-directory $(EQUIV_R14_PLACED_VERDICT) r14-early
 	$(MAKE) --no-print-directory scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault reset-xcheck-gate-fault \
 	    $(R14_CI_VARS)
+	$(MAKE) --no-print-directory r14-survivor-outputs r14-survivor-outputs-fault OWN_DIR=$(R14_OWN_DIR)
 
 r14-early: $(R14_DESIGN)
 	signoff run $(R14_SIGNOFF) --early $(R14_LAYOUT_DIR)/3_place.def --out build/signoff/early-r14
