@@ -49,6 +49,7 @@ include flow/r14.mk
 include scripts/layout_targets.mk
 include scripts/pictures.mk
 include scripts/gating.mk
+include scripts/ports.mk
 
 .PHONY: ci model lint synth synth-models4 equiv equiv-placed equiv-fault early signoff-function bench signoff clean
 
