@@ -202,22 +202,24 @@ sequence could be read from it. It is recorded as not proved.
 1.4's gated sources. It caught 25 of 30 in the draw over all modules (bar 26,
 85%) and passed the control draw. The table gives the survivors of the draw
 over all modules. Four are the survivors of release 1.1's draw or their
-twins (section 3), and no valid test shows them for the same reasons. The
-bench may not change in release 1.4, and no run of it with other plusargs
-reaches any of the five, so the bar is missed and stands in
-``signoff/pending``.
+twins (section 3), and no valid test shows them for the same reasons. No
+valid test shows the fifth either (section 6.1). The bar is therefore
+missed, and it stands in ``signoff/pending``; a changed testbench would not
+change that.
 
 =====  ===============================================  ==========================================================
 No.    Change                                           Why no valid test shows it
 =====  ===============================================  ==========================================================
-1      ``u_model1``'s BIST gate clocked by the          The gate's registers take the falling edge, so every BIST
-       inverted clock                                   access of that macro and its compare pipeline move half a
-                                                        cycle earlier. The controller keeps every enable low for
-                                                        several cycles around ``BIST_EN``, the March reads come
-                                                        every other cycle and their capture register holds each
-                                                        word until the compare, and the March backgrounds are
-                                                        solid, so every output is unchanged. Only a timing check
-                                                        sees the half-cycle paths.
+1      ``u_model1``'s BIST gate clocked by the          The gate's registers load on the falling edge, half a
+       inverted clock                                   cycle after the controller's broadcast, so the macro takes
+                                                        every BIST access one edge earlier and the wrapper
+                                                        compares each read one edge earlier too. The controller
+                                                        keeps every enable low for several cycles around
+                                                        ``BIST_EN``, the March reads come every other cycle and
+                                                        their capture register holds each word until the compare,
+                                                        and the March backgrounds are solid, so every output is
+                                                        unchanged (section 6.1). Only a timing check sees the
+                                                        half-cycle paths.
 11     ``u_ctx.in_flight`` loses its reset              As mutant 10 of section 3.
 12     ``symbol_eob`` stuck at 0 in ``decision_drop``   As mutant 11 of section 3.
 20     ``test_mode ? scan_tail : out_data_func`` with   As mutant 19 of section 3.
@@ -230,3 +232,49 @@ No.    Change                                           Why no valid test shows 
 
 No mutant of the draw only holds a gate open. No proof was run on these
 five.
+
+6.1 Survivor 1 at the chip outputs
+----------------------------------
+
+``make r14-survivor-outputs`` gives survivor 1 a run. It copies release
+1.4's sources, applies ``tests/mutants/r14_01_model1_bist_gate_clock.patch``
+to the copy (the clock input of ``u_model1``'s BIST gate inverted, and no
+other gate), and runs the bench's twelve runs on the copy and on the
+unchanged sources in the project's simulator, in four states, with the
+kit's cell models and the bench's SRAM models. A trace module records every
+chip output at each change, with its time, and a second one records the
+BIST pins of ``u_model1``'s macro at each ``clk_core`` edge. The run fails
+if any output differs, if either side ends without a bench verdict, or if
+the BIST pins never move. Its result (``build/r14/output_compare``, about 7
+s on four jobs) follows:
+
+=====  ================================  =========  ==========  ====================================================
+Run    Bench run                         Bench      Outputs     ``u_model1``'s BIST pins, copy against sources
+=====  ================================  =========  ==========  ====================================================
+1-9    workload to apb                   PASS/PASS  the same    one extra change at edge 2, in the reset
+10     ``mbist``, seed 10                PASS/PASS  the same    28,685 changes one edge earlier, 4 the same, 2
+                                                                unpaired (edges 2 and 31,022)
+11     ``mbist_fault``, seed 11          PASS/PASS  the same    28,684 changes one edge earlier, 2 the same, 1
+                                                                unpaired (edge 2)
+12     ``mbist_fault``, seed 12          PASS/PASS  the same    28,684 changes one edge earlier, 2 the same, 1
+                                                                unpaired (edge 2)
+=====  ================================  =========  ==========  ====================================================
+
+Every chip output is the same at every change in all twelve runs (62,590
+changes in the workload run, 89 in the ``mbist`` run), while the macro
+takes every BIST access one edge earlier. The unpaired change at edge
+31,022 lies in the ``test_mode`` phase after the BIST run, where the
+sources' pins read 0 for one edge that the copy skips.
+
+The comparison was seen to fail once on a mutation that changes an output.
+``make r14-survivor-outputs-fault`` applies
+``tests/mutants/r14_91_fifo_out_bist_b_men.patch``, mutant 91 of the same
+sign-off's control draw, which the bench caught (the output FIFO's BIST
+memory enable of port B held low). The comparison then ends with
+``outputs differ in 1 of 12 runs (10)``: ``mbist_fail`` rises at 283,556 ns
+in the copy, whose bench run fails.
+
+The run covers the inputs of those twelve runs, not all inputs. It
+simulates the RTL with the patch in four states, while sign-off's draw
+simulates its own mutated netlist in two states from random values, so the
+two agree on the survivor's effect but are not the same simulation.

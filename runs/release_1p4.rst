@@ -392,12 +392,19 @@ its draw over all modules (83.3%, bar 85%) and passed the control draw. The
 five survivors, four of which repeat release 1.1's, are listed with the
 reason that no valid test shows them in ``runs/mutants.rst``, section 6.
 The one new survivor inverts the clock input of ``u_model1``'s BIST gate.
-Its registers then take the falling edge, every BIST access of that macro
-moves half a cycle earlier with its compare, and no output changes, since
-the March reads come every other cycle and the capture register holds each
-word until the compare, on solid backgrounds. The testbench may not change
-in this release, so the bar is missed and stands in ``signoff/pending``.
-No mutant of the draw only holds a gate open.
+Its registers then load on the falling edge, the macro takes every BIST
+access one edge earlier and the wrapper compares each read one edge
+earlier, and no output changes, since the March reads come every other
+cycle and the capture register holds each word until the compare, on solid
+backgrounds. ``make r14-survivor-outputs`` shows this on the bench's twelve
+runs: with the change applied to a copy of the sources, every chip output is
+the same at every change in all twelve, while ``u_model1``'s BIST pins move
+one edge earlier (28,685 changes in the ``mbist`` run). The same comparison
+fails on mutant 91 of the control draw, which the bench caught. The run
+covers those runs' inputs, not all inputs (mutants record, section 6.1).
+No valid test shows any of the five survivors, so the bar is missed and
+stands in ``signoff/pending``. No mutant of the draw only holds a gate
+open.
 
 6. Cells, hold buffers and wire
 ===============================
@@ -597,8 +604,9 @@ its first 40 minutes.
 ===================
 
 - The mutant bar of release 1.4 is missed (section 5), so release 1.4 is
-  not signed off. Any test that could catch the survivors would need a
-  change of the testbench, which this release does not allow.
+  not signed off. No valid test shows any of the five survivors (mutants
+  record, sections 3 and 6), and survivor 1 leaves every chip output the
+  same in the bench's twelve runs.
 - The hold buffers of the runs on the release netlist spread by 408 between
   layouts (section 6), and the release layout lies 142 under the target.
 - The quiet flops on a free clock (166) lie 4 under the target of 170. The
