@@ -7,27 +7,9 @@
 # the constraints' derates, the worst path of each kind, and the worst read
 # path out of the SRAMs.
 
-foreach name {DB LIBERTY SDC SPEF CORNER} {
-  if {![info exists ::env($name)]} {
-    puts "gate_timing: $name is not set"
-    exit 1
-  }
-}
-foreach file [list $::env(DB) $::env(SDC) $::env(SPEF) {*}$::env(LIBERTY)] {
-  if {![file exists $file]} {
-    puts "gate_timing: missing $file"
-    exit 1
-  }
-}
-set_thread_count 4
-read_db $::env(DB)
-foreach liberty $::env(LIBERTY) {
-  read_liberty $liberty
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+set report_name gate_timing
+set required {DB LIBERTY SDC SPEF CORNER}
+source [file join [file dirname [info script]] timing_setup.tcl]
 
 # A layout without gates, such as release 1.2's, is read for its SRAM read
 # alone where GATES is 0

@@ -4,29 +4,12 @@
 
 # The interface and APB ports in one mode at one corner, with sign-off's
 # extracted parasitics and the constraints' port delays and derates. Every
-# port of a group must have a timed path of each kind, or the run fails.
+# port of a group must have a timed path of each kind or drive no logic at
+# all, or the run fails.
 
-foreach name {DB LIBERTY SDC SPEF CORNER} {
-  if {![info exists ::env($name)]} {
-    puts "port_budgets: $name is not set"
-    exit 1
-  }
-}
-foreach file [list $::env(DB) $::env(SDC) $::env(SPEF) {*}$::env(LIBERTY)] {
-  if {![file exists $file]} {
-    puts "port_budgets: missing $file"
-    exit 1
-  }
-}
-set_thread_count 4
-read_db $::env(DB)
-foreach liberty $::env(LIBERTY) {
-  read_liberty $liberty
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+set report_name port_budgets
+set required {DB LIBERTY SDC SPEF CORNER}
+source [file join [file dirname [info script]] timing_setup.tcl]
 
 # ---- port groups ----------------------------------------------------------------
 

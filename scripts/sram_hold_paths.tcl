@@ -9,27 +9,9 @@
 # the one path between that register and that pin instead, so that a path
 # found at one corner can be read at another.
 
-foreach name {DB LIBERTY SDC SPEF} {
-  if {![info exists ::env($name)]} {
-    puts "sram_hold_paths: $name is not set"
-    exit 1
-  }
-}
-foreach file [list $::env(DB) $::env(SDC) $::env(SPEF) {*}$::env(LIBERTY)] {
-  if {![file exists $file]} {
-    puts "sram_hold_paths: missing $file"
-    exit 1
-  }
-}
-set_thread_count 4
-read_db $::env(DB)
-foreach liberty $::env(LIBERTY) {
-  read_liberty $liberty
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+set report_name sram_hold_paths
+set required {DB LIBERTY SDC SPEF}
+source [file join [file dirname [info script]] timing_setup.tcl]
 
 set format {-path_delay min -format full_clock_expanded -digits 3 -fields {cap slew}}
 if {[info exists ::env(FROM)] && [info exists ::env(TO)]} {
