@@ -168,22 +168,21 @@ Spare clusters wholly unused, flop reach       103 of 103, 130.6 um   104 of 104
 
 Met on the grade's layout: every target above, with no RTL change, since
 synthesis at 8.333 ns and repair at +0.3 ns closed the mixer's product sum
-(+0.586 ns) and update (+0.506 ns) and the coder's range update (+0.516
-ns); the worst SRAM read, now the bound, is +0.423 ns. The first release
-layout (t6, commit ``0d790a4``) missed the hold buffer target with 2,215
-after four attempts; the fifth, the branch rule above, gave 1,942, and the
-target's row has left ``signoff/pending``. The trim stage measures the
-leads as the clock report does and agrees with it to the picosecond on the
-``clk_core`` branches (design review, G4). Also run on the layout: the
-kit's extra DRC rules (0 markers, 2,748 s) and the strict antenna deck (0
-markers over 200, 2,081 s), what ran beside each not recorded, ``make ci`` from a clean clone of ``c60daeb``
-with an empty ``HOME`` (PASS, 863 s, with the extra DRC rules and the
-antenna deck beside it; 897 s on an idle machine for the first release
-layout's sources),
-``make r13-views`` (16 views, 24 read-backs, PASS, with a bench case at
-8.333 ns on the simulation netlist and the LVS netlist equal to sign-off's
-database) and ``make r13-own-checks`` (PASS, the layout
-targets "all passed"). Open at release 1.3:
+(+0.586 ns) and update (+0.506 ns) and the coder's range update (+0.516 ns);
+the worst SRAM read, now the bound, is +0.423 ns. The first release layout
+(t6, commit ``0d790a4``) missed the hold buffer target with 2,215 after four
+attempts; the fifth, the branch rule above, gave 1,942, and the target's row
+has left ``signoff/pending``. The trim stage measures the leads as the clock
+report does and agrees with it to the picosecond on the ``clk_core`` branches
+(design review, G4). Also run on the layout: the kit's extra DRC rules (0
+markers, 2,748 s) and the strict antenna deck (0 markers over 200, 2,081 s),
+what ran beside each not recorded, ``make ci`` from a clean clone of
+``c60daeb`` with an empty ``HOME`` (PASS, 863 s, with the extra DRC rules and
+the antenna deck beside it; 897 s on an idle machine for the first release
+layout's sources), ``make r13-views`` (16 views, 24 read-backs, PASS, with a
+bench case at 8.333 ns on the simulation netlist and the LVS netlist equal to
+sign-off's database) and ``make r13-own-checks`` (PASS, the layout targets
+"all passed"). Open at release 1.3:
 
 - Part of the fall in hold buffers from t6 to t8 is variation between
   layouts: only ``u_weight1``'s branch changed its start, while SRAMs whose
@@ -218,17 +217,17 @@ delays the endpoints still short (``flow/hold.tcl``). The two flops of the
 The layout is that of the sources of commit ``a6d3b35`` (final DEF md5
 ``0b126576``). ``make signoff`` from a clean clone of ``70ce273`` with an
 emptied build folder and an empty ``HOME``, alone on the machine, gave the
-same three final DEFs (``a1f82fad``, ``222ec1d9``, ``0b126576``), SIGNOFF
-PASS for releases 1.0 (30 checks), 1.1 (31) and 1.2 (31), and passing own
-checks on all three layouts, in **67 minutes 58 seconds** of wall time
-(record, section 10). On that layout ``signoff run
-signoff/aubisque_r12.toml --record`` gave SIGNOFF PASS (31 checks, figures
-written to ``runs/signoff.csv`` at commit ``073f278``), and
-``--release`` then gave **SIGNOFF PASS** (32 checks, the record compared). The configuration takes the
-same locked limits, keeps release 1.1's ports, pins, pin order and outline in
-its ``[frozen]`` table, and holds the four sign-off figures below as goals.
-The other targets are measured by ``make layout-targets`` and ``make
-clock-report`` on the same layout.
+same three final DEFs (``a1f82fad``, ``222ec1d9``, ``0b126576``), SIGNOFF PASS
+for releases 1.0 (30 checks), 1.1 (31) and 1.2 (31), and passing own checks on
+all three layouts, in **67 minutes 58 seconds** of wall time (record, section
+10). On that layout ``signoff run signoff/aubisque_r12.toml --record`` gave
+SIGNOFF PASS (31 checks, figures written to ``runs/signoff.csv`` at commit
+``073f278``), and ``--release`` then gave **SIGNOFF PASS** (32 checks, the
+record compared). The configuration takes the same locked limits, keeps
+release 1.1's ports, pins, pin order and outline in its ``[frozen]`` table,
+and holds the four sign-off figures below as goals. The other targets are
+measured by ``make layout-targets`` and ``make clock-report`` on the same
+layout.
 
 =============================================  =====================  =====================  ====================
 Target                                         Release 1.1            Release 1.2            Run
@@ -251,19 +250,20 @@ Clock slew at register pins (<= 150 ps, typ)   passed                 135.9 ps  
 
 Met on the release 1.2 layout: every target above but the hold buffers, the
 scan gap of release 1.1 (both flops in the chains), the fully unused spare
-clusters, the SRAM lead trimmed after routing, the clock slew at register
-pins (split leaf delay cells, record section 4), the review of the changed
-clock text (``doc/design_review.rst``, section 4), the SRAM branches' power
-(4.19 mW from 834 cells, against 5.43 mW from 927), the pclk edge at which an
-APB write takes effect and the outcome of a write that meets a flag set (the
-interface document, section 3.3), and the shift mode's crossing entries,
-which release 1.2 does not need since its crossing check skips the mode with
-every register shifting. Also run on it: the kit's extra DRC rules (0
-markers, 2,687 s, what ran beside it not recorded), ``make r12-views`` (16 views, 24 read-backs,
-PASS, with a bench case on the simulation netlist and the LVS netlist equal
-to sign-off's database), the strict antenna deck (0 nets over 200) and ``make r12-own-checks`` (PASS, the
-hold buffer target open). ``make ci`` passed in 750 s on a clean clone of
-``9a53b22`` with an empty ``HOME`` on an idle machine. Open at release 1.2:
+clusters, the SRAM lead trimmed after routing, the clock slew at register pins
+(split leaf delay cells, record section 4), the review of the changed clock
+text (``doc/design_review.rst``, section 4), the SRAM branches' power (4.19 mW
+from 834 cells, against 5.43 mW from 927), the pclk edge at which an APB write
+takes effect and the outcome of a write that meets a flag set (the interface
+document, section 3.3), and the shift mode's crossing entries, which release
+1.2 does not need since its crossing check skips the mode with every register
+shifting. Also run on it: the kit's extra DRC rules (0 markers, 2,687 s, what
+ran beside it not recorded), ``make r12-views`` (16 views, 24 read-backs,
+PASS, with a bench case on the simulation netlist and the LVS netlist equal to
+sign-off's database), the strict antenna deck (0 nets over 200) and ``make
+r12-own-checks`` (PASS, the hold buffer target open). ``make ci`` passed in
+750 s on a clean clone of ``9a53b22`` with an empty ``HOME`` on an idle
+machine. Open at release 1.2:
 
 - The hold buffer target: 2,056 against at most 1,500 after five attempts,
   the SRAMs' input hold at the fast corner against a lead that the window
@@ -301,8 +301,8 @@ The sources of release 1.1 are those of commit ``3edca0c`` (change frozen at
 ``96e5ac8`` (SIGNOFF PASS, 31 checks, the record compared). On that layout
 ``signoff run signoff/aubisque_eco.toml --record`` gave SIGNOFF PASS (31
 checks, figures written to ``runs/signoff.csv`` at commit ``5619a8d``), and
-``--release`` then gave **SIGNOFF PASS** (32 checks, the record compared). Every figure below comes from the
-recorded run unless its row names another.
+``--release`` then gave **SIGNOFF PASS** (32 checks, the record compared).
+Every figure below comes from the recorded run unless its row names another.
 
 ==========================================  ==============================  ==================================
 Target                                      Measured                        Run
