@@ -125,8 +125,8 @@ Host software  coded stream for one input  shared              shared           
 Power, drop and throughput are those of each release's recorded sign-off,
 the chain lengths those of its final layout, and the BIST run times the
 estimates of sections 7.2 and 9. Software cannot tell the releases apart
-from the chip, since all three read ``CONFIG`` 0x15. Sections 9 and 10 give the grade's and release 1.4's
-figures with their sources.
+from the chip, since all three read ``CONFIG`` 0x15. Sections 9 and 10 give
+the grade's and release 1.4's figures with their sources.
 
 3. Supplies and pads
 ====================
@@ -259,7 +259,7 @@ Spare flops           106, outside    103, outside    104, outside    102, outsi
 
 The chain lengths are read from each final layout's scan chain file, which
 the scan shift simulation on the final netlist also reads; the layouts are
-those that ``make signoff`` rebuilt from a clean clone of ``2c41ab0``
+those that ``make signoff`` rebuilt from a clean clone of ``2ef9d6c``
 (``runs/handoff.rst``, section 1).
 
 7.2 Memory BIST
