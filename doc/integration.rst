@@ -168,7 +168,7 @@ Release  Power on the  Drop at the           Drop at 1.25      Record
                        mV)
 1.2      122.6 mW      0.869%, 0.968%        1.09%, 1.21%      ``runs/release_1p2.rst``,
                                                                section 7
-1.3      142.3 mW      1.02%, 1.13%          1.27%, 1.41%      ``runs/release_1p3.rst``,
+1.3      142.3 mW      1.02%, 1.13%          1.28%, 1.41%      ``runs/release_1p3.rst``,
                                                                section 6
 1.4      110.9 mW      0.800%, 0.854%        1.00%, 1.07%      ``runs/release_1p4.rst``,
                                                                section 7.1
@@ -372,7 +372,7 @@ Sustained rate, unbounded blocks            17.17 M qualities/s     20.00 M qual
 Workload throughput (two blocks of 15,000)  17.115 per us           19.938 per us
 Power on the workload                       122.6 mW (1.2)          142.3 mW
 Static drop at the workload, VDD and VSS    0.869%, 0.968% (1.2)    1.02%, 1.13%
-Static drop at 1.25 times the workload      1.09%, 1.21% (1.2)      1.27%, 1.41%
+Static drop at 1.25 times the workload      1.09%, 1.21% (1.2)      1.28%, 1.41%
 Memory BIST run (estimate)                  about 283 us            about 255 us
 ==========================================  ======================  ======================
 

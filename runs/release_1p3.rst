@@ -506,7 +506,7 @@ the specification's load, from the ir check:
 ====  ====================  ====================  ====================
 Rail  1.2                   1.3                   1.3 at 1.25 times
 ====  ====================  ====================  ====================
-VDD   0.869% (10.4 mV)      1.02% (12.2 mV)       1.27% (15.3 mV)
+VDD   0.869% (10.4 mV)      1.02% (12.2 mV)       1.28% (15.3 mV)
 VSS   0.968% (11.6 mV)      1.13% (13.5 mV)       1.41% (16.9 mV)
 ====  ====================  ====================  ====================
 
