@@ -158,18 +158,21 @@ signoff:
 # release 1.1 cases; the grade's bench at 8.333 ns; release 1.4 through
 # placement. Release 1.4's placement checks stand in for those of releases
 # 1.2 and 1.3 (r12-ci, r13-ci), whose layout scripts and settings it runs
-# too. The grade's bench and release 1.4's function sign-off run beside the
-# rest, since their builds take minutes on one core.
+# too. The function sign-offs of releases 1.1 and 1.4 and the grade's bench
+# run beside the rest from the start: each compiles a bench whose largest
+# generated C++ file takes up to 20 minutes on one core.
 CI_GRADE_LOG = build/signoff/function-r13.log
 CI_R14_LOG   = build/signoff/function-r14.log
+CI_ECO_LOG   = build/signoff/function-eco.log
 
-ci: model lint $(R13_DESIGN) $(R14_DESIGN)
+ci: model lint $(R13_DESIGN) $(R14_DESIGN) $(ECO_DESIGN)
 	@mkdir -p $(dir $(CI_GRADE_LOG)); status=0; \
 	$(MAKE) --no-print-directory signoff-function-r13 > $(CI_GRADE_LOG) 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory signoff-function-r14 > $(CI_R14_LOG) 2>&1 & gated=$$!; \
-	$(MAKE) --no-print-directory signoff-function eco-cases signoff-function-eco r14-ci || status=1; \
-	wait $$grade || status=1; wait $$gated || status=1; \
-	cat $(CI_GRADE_LOG) $(CI_R14_LOG); \
+	$(MAKE) --no-print-directory signoff-function-eco > $(CI_ECO_LOG) 2>&1 & change=$$!; \
+	$(MAKE) --no-print-directory signoff-function eco-cases r14-ci || status=1; \
+	wait $$grade || status=1; wait $$gated || status=1; wait $$change || status=1; \
+	cat $(CI_ECO_LOG) $(CI_GRADE_LOG) $(CI_R14_LOG); \
 	exit $$status
 
 # ---- housekeeping -----------------------------------------------------------
