@@ -470,14 +470,20 @@ Command                         What it does
                                 of the placed netlist, the early sign-off, the
                                 floorplan check, scan shift and reset from X
                                 with every gated clock, and the output
-                                comparison of release 1.4's survivor 1
+                                comparison of release 1.4's survivor 1;
+                                22 min 14 s from a clean clone of
+                                ``3776846`` alone on a machine of 15 cores
+                                (``runs/handoff.rst``, section 3)
 ``make signoff``                the five releases from the sources (1.0, the
                                 1.1 change on it, 1.2, the 1.3 grade, 1.4),
                                 their sign-offs (1.4, 1.0 then 1.1, beside 1.2
                                 then 1.3) and the project's own checks of each
                                 final layout; 2 h 19 min from a clean clone
                                 of ``8723900`` (15 cores, 47 GB), with other
-                                runs beside it for its first 40 minutes
+                                runs beside it for its first 40 minutes, and
+                                5 h 05 min from a clean clone of ``2ef9d6c``
+                                alone on another machine of the same size
+                                (``runs/handoff.rst``, section 1)
 ``make r14-layout``             release 1.4's layout, ``make r14-gds`` its GDS
 ``make r14-own-checks``         the own checks, floorplan check, layout targets
                                 and clock gate checks on release 1.4's layout

@@ -117,7 +117,40 @@ build, alone on the machine.
 3. CI as a new user
 ===================
 
-@CI@
+CI (``.ci/run``, which installs what is missing and runs ``make ci``) ran
+twice from a clean clone with an empty ``HOME`` into a new build folder, each
+time alone on the machine of section 1, after ``make signoff`` and the runs
+of section 2 had ended. Both passed.
+
+===========  ========  ========  ======  ======================
+Commit       Started   Ended     Result  Wall time
+===========  ========  ========  ======  ======================
+``93f1938``  16:11:11  16:41:57  PASS    30 minutes 46 seconds
+``3776846``  16:45:28  17:07:42  PASS    22 minutes 14 seconds
+===========  ========  ========  ======  ======================
+
+Both miss the 20-minute target. In the first run, release 1.0's function
+sign-off (16:11 to 16:18), the release 1.1 cases, release 1.1's function
+sign-off (to 16:38) and release 1.4 through placement (to 16:41) ran one
+after another, with the grade's bench and release 1.4's function sign-off
+beside them. Each bench built from release 1.1's sources (releases 1.1, 1.3
+and 1.4) generates a C++ file of 6,548,478 bytes, whose compile took 17 to 20
+minutes on one core: release 1.1's from 16:19:13 to 16:36:10, the grade's
+from 16:11:40 to 16:31:16 and release 1.4's from 16:11:42 to 16:31:57.
+Release 1.0's bench, whose largest file is 3,191,761 bytes, compiled in 4
+minutes. ``3776846`` starts release 1.1's function sign-off beside the others
+from the start, so the three long compiles run together (16:46:02 to
+17:04:17, 16:46:03 to 17:06:04 and 16:46:05 to 17:04:25), while release
+1.0's function sign-off, the release 1.1 cases and release 1.4 through
+placement ended by 17:01. The run then ends with the last bench's runs,
+coverage and mutants, at 22 minutes 14 seconds.
+
+The bench, the RTL and sign-off's compile options are fixed, so on this
+machine the compile alone sets a floor of about 20 minutes. The same target
+took 11 minutes 16 seconds on the earlier machine for ``8723900`` (release
+1.4 record, section 8), where ``make signoff`` on the same inputs also ran
+2.2 times faster (section 1). The 20-minute target stays open with 22
+minutes 14 seconds as its best figure.
 
 4. Not done
 ===========
@@ -129,3 +162,7 @@ build, alone on the machine.
   release records.
 - The release bars (``signoff run --release``) were not run again; the
   README gives the verdicts of the release records.
+- ``make ci`` was not brought under 20 minutes on this machine (section 3).
+- The two CI runs were not repeated on the earlier machine, which is no
+  longer available; the speed ratio of section 3 is that of ``make signoff``,
+  not a measurement of the compile.
