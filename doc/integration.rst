@@ -108,7 +108,7 @@ Concern        Item                        Release 1.2         Release 1.3      
 =============  ==========================  ==================  ==================  ====================
 Package        die, pads, bond pads,       shared              shared              shared
                pinout
-Board          ``clk_core`` pad period     9.708 ns or longer  8.333 ns or longer  9.708 ns or longer
+Board          ``clk_core`` pad period     9.708 to 13 ns      8.333 to 13 ns      9.708 to 13 ns
 Board          core power on the workload  122.6 mW            142.3 mW            110.9 mW
 Board          static drop at the          0.869%, 0.968%      1.02%, 1.13%        0.800%, 0.854%
                workload, VDD and VSS
@@ -122,9 +122,10 @@ Host software  workload throughput         17.115 per us       19.938 per us    
 Host software  coded stream for one input  shared              shared              shared
 =============  ==========================  ==================  ==================  ====================
 
-Power, drop and throughput are those of each release's recorded sign-off,
-the chain lengths those of its final layout, and the BIST run times the
-estimates of sections 7.2 and 9. Software cannot tell the releases apart
+The ``clk_core`` range is the specification's (section 2.1). Power, drop and
+throughput are those of each release's recorded sign-off, the chain lengths
+those of its final layout, and the BIST run times the estimates of sections
+7.2 and 9. Software cannot tell the releases apart
 from the chip, since all three read ``CONFIG`` 0x15. Sections 9 and 10 give
 the grade's and release 1.4's figures with their sources.
 
@@ -184,13 +185,13 @@ process-monitor placeholder's power is its Liberty estimate.
 
 The three clocks are asynchronous to each other and enter on their own pads.
 
-=============  ===========  ==========================================
-Clock          Period       Drives
-=============  ===========  ==========================================
-``clk_core``   9.708 ns     coding core, FIFO core sides, memory BIST
-``clk_if``     20 ns        input and output ports, FIFO port sides
-``pclk``       40 ns        APB registers, process-monitor counter
-=============  ===========  ==========================================
+=============  ==============  ==========================================
+Clock          Period          Drives
+=============  ==============  ==========================================
+``clk_core``   9.708 to 13 ns  coding core, FIFO core sides, memory BIST
+``clk_if``     20 ns           input and output ports, FIFO port sides
+``pclk``       40 ns           APB registers, process-monitor counter
+=============  ==============  ==========================================
 
 Each domain has an active-low reset pad. All three clocks must run while any
 reset is asserted, and every reset must be held low for at least 200 ns. The
@@ -244,7 +245,8 @@ Scan is selected with ``test_mode`` = 1 and uses eight chains. Chain ``k``
 is loaded on ``in_data[k]`` and unloaded on ``out_data[k]``. ``scan_en`` = 1
 shifts and ``scan_en`` = 0 captures. All three clock pads run at 50 ns (20 MHz)
 in shift. The resets then come straight from their pads, and the ports stay
-closed (``in_ready`` and ``out_valid`` low).
+closed (``in_ready`` and ``out_valid`` low). A capture cycle pulses one clock
+pad at a time; capture with clocks pulsed together is not timed.
 
 ====================  ==============  ==============  ==============  ==============
 Item                  Release 1.0     Release 1.2     Release 1.3     Release 1.4
@@ -378,9 +380,9 @@ Memory BIST run (estimate)                  about 283 us            about 255 us
 
 The grade needs blocks of 8,711 qualities or more for 19.8 M qualities/s,
 since the model clear between blocks takes about 530 ``clk_core`` cycles
-(specification, section 20.1). The ``clk_core`` pad must be driven at 8.333
-ns or slower, and the interface and APB clocks stay at 20 ns and 40 ns. The
-grade is signed off at 8.333 ns alone.
+(specification, section 20.1). The ``clk_core`` pad must be driven at a
+period of 8.333 to 13 ns, and the interface and APB clocks stay at 20 ns and
+40 ns. The grade is signed off at 8.333 ns alone.
 
 10. Release 1.4
 ===============

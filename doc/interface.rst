@@ -75,7 +75,8 @@ APB inputs valid after the edge                      ``pclk``    0.0       18.0
 
 A symbol is transferred at a rising ``clk_if`` edge at which ``in_valid`` and
 ``in_ready`` are both high. ``in_data``, ``in_sor`` and ``in_eob`` must be stable
-while ``in_valid`` is high and the transfer has not happened. ``in_ready`` is a
+while ``in_valid`` is high and the transfer has not happened. ``in_valid`` may
+fall before the transfer, and the symbol is then not taken. ``in_ready`` is a
 register output. It is high when the input FIFO has room for one more symbol,
 and low in reset, in ``bist`` mode and in ``test_mode``. The host may assert
 ``in_valid`` without waiting for ``in_ready``.
@@ -90,7 +91,8 @@ says. A symbol with ``in_eob`` ends its block. Values above 63 are coded as 63
 
 A byte is transferred at a rising ``clk_if`` edge at which ``out_valid`` and
 ``out_ready`` are both high. ``out_data`` and ``out_last`` are stable while
-``out_valid`` is high and ``out_ready`` low. Bytes leave in the order of the
+``out_valid`` is high and ``out_ready`` low. ``out_valid`` stays high until the
+byte is taken or a reset closes the port. Bytes leave in the order of the
 block's byte stream, and ``out_last`` is high with the last byte of each block.
 With ``out_ready`` held high the port sends one byte every ``clk_if`` cycle. The
 host may hold ``out_ready`` low for any time. The core then stops admitting
@@ -105,9 +107,9 @@ one wait state: ``pready`` is low in the first cycle with ``psel`` and
 ``penable`` high, and high in the second. ``prdata`` and ``pslverr`` are valid
 while ``pready`` is high. While the APB logic is in reset ``pready`` stays low,
 so an access started in reset, or in the first cycles after ``presetn`` rises,
-is extended until the logic is ready. In ``func`` and ``bist`` the APB logic
-leaves reset within three ``pclk`` edges after ``presetn`` rises, and in
-``test_mode`` at once.
+is extended until the logic is ready. ``presetn`` puts the APB logic into
+reset at once. In ``func`` and ``bist`` the APB logic leaves reset within three
+``pclk`` edges after ``presetn`` rises, and in ``test_mode`` at once.
 
 The slave samples ``paddr``, ``pwrite`` and ``pwdata`` only in the wait state,
 the last cycle with ``psel`` and ``penable`` high and ``pready`` low. A write
@@ -150,12 +152,17 @@ Address  Name               Access  Reset    Contents
 0x03     ``STATUS``         RW1C    0x00     bit 0 ``clamp``, bit 1 ``mbist_done``,
                                              bit 2 ``mbist_fail``
 0x04     ``CLAMP_COUNT``    RO      0x00     symbols clamped since core reset, saturates at 255
-0x05     ``BLOCK_COUNT``    RO      0x00     blocks completed since core reset, wraps
+0x05     ``BLOCK_COUNT``    RO      0x00     blocks completed since core reset, wraps; a block
+                                             counts once its last word is written to the
+                                             output FIFO, so with ``out_ready`` low the
+                                             count rises while its bytes still wait there
 0x06     ``MBIST_RESULT0``  RO      0x00     fail bit of memories 0 to 7
 0x07     ``MBIST_RESULT1``  RO      0x00     bit 0 fail bit of memory 8
 0x08     ``PROCMON_LO``     RO      0x00     process-monitor count bits 7:0
 0x09     ``PROCMON_HI``     RO      0x00     count bits 15:8, latched by the read of 0x08
 =======  =================  ======  =======  ===================================================
+
+Bits that the table does not list read 0, and writes to them are ignored.
 
 Memories are numbered 0 ``u_fifo_in``, 1 to 5 ``u_model0`` to ``u_model4``, 6
 ``u_weight0``, 7 ``u_weight1`` and 8 ``u_fifo_out``. With four models, bit 5 of
@@ -187,8 +194,10 @@ Bits 1 and 2 of ``STATUS`` mirror the BIST pins, and a write leaves them
 unchanged. ``STATUS.clamp`` is therefore the only bit that both the core and a
 write can change. The process monitor counts the rising edges of its
 oscillator output over windows of 1,024 ``pclk`` cycles while ``CTRL`` bit 0 is
-1, and the registers hold the count of the last complete window. The count is
-exact for oscillator outputs slower than half the ``pclk`` rate (12.5 MHz).
+1, and the registers hold the count of the last complete window. A window
+starts at the write that sets ``CTRL`` bit 0, so the first count is readable
+about 1,026 ``pclk`` cycles after that write. The count is exact for
+oscillator outputs slower than half the ``pclk`` rate (12.5 MHz).
 
 Addresses 0x0A to 0x3F are not mapped. An access there completes with
 ``pslverr`` high and ``prdata`` 0x00, and a write there changes nothing. A
@@ -240,8 +249,9 @@ Write of a counter word and the next symbol's     The read is forwarded the writ
 read of it on the same ``clk_core`` edge          section 10).
 Symbols arriving during the model clear           They are held in the input FIFO and coded after the
                                                   clear.
-``in_valid`` at the edge at which the port        No transfer. ``in_ready`` is low from that edge on.
-closes for a reset
+``in_valid`` at the edge at which the port        The symbol is transferred, since ``in_ready`` is still
+closes for a reset                                high at that edge, and is lost with the block.
+                                                  ``in_ready`` is low from that edge on.
 A reset during a block                            The block is lost. Bytes of it already in the output
                                                   FIFO are discarded with the FIFO, and ``out_last`` of
                                                   that block may never be seen.

@@ -35,19 +35,25 @@ input.
 
 The three clocks are asynchronous to each other and enter on their own pads.
 
-=============  ===========  =======================================================
-Clock          Period       Contents
-=============  ===========  =======================================================
-``clk_core``   9.708 ns     context former, models, mixer, coder, packer, FIFO core
-                            sides, model clear, memory BIST
-``clk_if``     20 ns        input and output port registers, FIFO interface sides,
-                            BIST sequencer of the FIFO interface ports
-``pclk``       40 ns        APB registers, process-monitor counter
-=============  ===========  =======================================================
+=============  ==============  =======================================================
+Clock          Period          Contents
+=============  ==============  =======================================================
+``clk_core``   9.708 to 13 ns  context former, models, mixer, coder, packer, FIFO core
+                               sides, model clear, memory BIST
+``clk_if``     20 ns           input and output port registers, FIFO interface sides,
+                               BIST sequencer of the FIFO interface ports
+``pclk``       40 ns           APB registers, process-monitor counter
+=============  ==============  =======================================================
+
+Timing is signed off at 9.708 ns. Above 13 ns the reset minimum of 2.2 no
+longer holds, and above about three ``clk_if`` periods the ``clk_if`` side reads
+an output FIFO word before the macro has taken its write.
 
 Every crossing passes a two-flop synchronizer: Gray-coded FIFO pointers, toggle
 request/acknowledge handshakes for APB status and control, and the
-process-monitor output.
+process-monitor output. The one exception is the read data of each FIFO's
+``clk_if`` port into its BIST compare register, ``g_if_seq.bist_dout`` on
+``clk_core``, whose compare is masked outside the BIST port pass (section 20.8).
 
 2.2 Resets
 ----------
@@ -81,9 +87,10 @@ Every reset must be held low for at least 200 ns. The longest chain it must
 clear is ``rst_core_n``: up to three ``clk_if`` edges (60 ns) to close the ports,
 then up to three ``clk_core`` edges (29.1 ns) before the core reset asserts, then
 three edges of each clock for the asynchronous clears to settle before release.
-That totals 179 ns, which is rounded up to 200 ns. ``presetn`` needs three
-``pclk`` edges plus three ``clk_core`` edges (149 ns) for the handshake halves, so
-the same 200 ns covers it.
+That totals 179 ns, or 198 ns at a ``clk_core`` period of 13 ns, which is
+rounded up to 200 ns. ``presetn`` needs three ``pclk`` edges plus three
+``clk_core`` edges (149 ns, 159 ns at 13 ns) for the handshake halves, so the
+same 200 ns covers it.
 
 2.3 Modes
 ---------
@@ -655,11 +662,13 @@ clears only in part (section 15).
 Full-load power was planned at 130 mW (seven loop SRAMs at about 12 mW each and
 40 mW of logic), about 110 mA from 1.2 V. The specification allows a static drop
 of 2% at 1.25 times full-load power, which is 1.6% (19 mV) at the workload's
-power on each rail. Standard-cell rails are on Metal1, Metal5 straps cross the
-SRAMs' Metal4 supply pins and the rows, TopMetal1 straps run vertically and
-TopMetal2 straps horizontally, and a core ring on TopMetal1 and TopMetal2 takes
-the five VDD and five VSS pads. Signal routing uses Metal1 to Metal5. After
-routing every free site holds decap, and filler only where decap does not fit.
+power on each rail. Standard-cell rails are on Metal1 and join TopMetal1
+straps, which run vertically, through via stacks; TopMetal2 straps run
+horizontally. Metal5 straps lie only over the SRAMs, where the rows are cut:
+they cross the SRAMs' Metal4 supply pins and climb to TopMetal1. A core ring on
+TopMetal1 and TopMetal2 takes the five VDD and five VSS pads. Signal routing
+uses Metal1 to Metal5. After routing every free site holds decap, and filler
+only where decap does not fit.
 Spare-cell clusters are placed from the placed flops so that every flop lies
 within 150 um (straight line, centre to centre) of one.
 
