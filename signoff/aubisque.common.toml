@@ -86,7 +86,7 @@ reason = "the closed-port state enters clk_core through the core reset synchroni
 scheme = "other"
 from   = ["u_core.u_fifo_in.g_macro.u_macro.A_DOUT", "u_core.u_fifo_out.g_macro.u_macro.B_DOUT"]
 to     = ["u_core.u_fifo_in.g_if_seq.bist_dout", "u_core.u_fifo_out.g_if_seq.bist_dout"]
-reason = "the BIST compare register loads only while BIST_EN selects the clk_core BIST clock, which then launches the read data; the clk_if port clock launches it only in functional use, when the register holds"
+reason = "the BIST compare register on clk_core has no synchronizer, and its only load, the compare, is masked by check_bist outside the BIST port pass, in which BIST_EN selects the clk_core BIST clock that launches the read data; in releases 1.0 to 1.3 the register samples at every clk_core edge, so outside that pass it takes clk_if port data that the masked compare ignores, and in release 1.4 it runs on the gated BIST clock, which holds it in functional use"
 
 # ---- structure ------------------------------------------------------------------
 
