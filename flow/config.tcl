@@ -9,7 +9,7 @@ set models            5
 
 # ---- die and core ----------------------------------------------------------
 
-# The core side is rounded up to whole 30.24 um steps (2,298.96 um here), where
+# The core side is rounded up to whole 30.24 um steps (2,298.24 um here), where
 # sites and rows both line up.
 set core_side         2290.0
 set ring_gap          60.0

@@ -529,8 +529,8 @@ set_dont_touch [get_cells {*_branch* *_sram_root* *_sram_tap*}]
 # Timing repair
 # ============================================================================
 
-# Port budgets count from the registers' mean clock arrival, so the
-# constraints are read again on the finished tree, with the shift and BIST
+# Port budgets count from the clock pad, so the constraints are read again
+# on the finished tree, with propagated clocks and with the shift and BIST
 # modes beside them: shift paths between the trees need hold repair too.
 read_modes
 estimate_parasitics -placement
